@@ -16,6 +16,7 @@ PYTHON  ?= python3
 include flow/flow.mk
 include flow/slice.mk
 include flow/scan.mk
+include flow/activity.mk
 include flow/checks.mk
 
 # ----------------------------------------------------------------------

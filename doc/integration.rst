@@ -164,8 +164,21 @@ pad's width. The feed and the power figures are given in the table below.
    VSS bump centres               x = 25 to 1,125 um, y = 50 to 550 um, both in 50 um steps (253)
    bump pad                       at least 16 um, landing on the 1.6 um M9 strap beneath its centre
    macro power                    427.2 mW (200 macros, all counted active), 610 mA at 0.7 V
-   cell power                     restated after the workload power run
+   bank power                     135.2 mW each at TT on the workload activity (run r14)
+   top cell power                 13.3 mW at TT on the workload activity (run r18)
+   static drop, top               0.86% (VDD) and 0.87% (VSS) at the top's cells (run r18)
    ============================== ===========================================================
+
+Each bank is taken at the power of its own sign-off on the workload activity.
+The top's cells are taken at the switching activity of the testbench's
+workload test, simulated at gate level on the slice's final netlist with the
+banks as RTL and the SRAM simulation models. The dump covers the 1,000 mesh
+cycles in which the testbench measures sustained read throughput, so the slice
+returns one line in every cycle of it, and it holds the top's nets and the pins
+of its cells but nothing inside the banks. The static drop check annotates this
+activity, and it fails when the dump does not span those cycles or annotates
+fewer than 99% of the top's register outputs. STA's default activity (0.1
+transitions per cycle at the inputs) is used only when no dump is given.
 
 8 Routing layers
 ================

@@ -27,10 +27,13 @@ FLAT_LIBS_$(FLAT_FAST) := $(FAST_LIBS) $(MACRO_LIBS)
 FLAT_REPORTS   := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).rpt))
 
 # Static drop of the top at TT, each bank at the power of its own
-# sign-off on the workload activity (run r14)
+# sign-off on the workload activity (run r14), the top's cells at the
+# activity of the workload window on its own netlist. An empty
+# IR_ACTIVITY leaves them at STA's default activity.
 IR_DIR        ?= $(CHECKS_DIR)/ir
 IR_THREADS    ?= 4
 IR_BANK_POWER ?= 135.2
+IR_ACTIVITY   ?= $(ACTIVITY_VCD)
 IR_REPORT     := $(IR_DIR)/ir.rpt
 
 .PHONY: checks checks-faults check-slvt check-channels check-pins check-utilization \
@@ -41,7 +44,7 @@ IR_REPORT     := $(IR_DIR)/ir.rpt
 # Every check writes its row of the pending list, and each flat session
 # takes both threads, so they run one at a time
 .NOTPARALLEL: checks checks-faults check-flat check-clock check-flat-fault check-clock-fault \
-  check-ir check-ir-fault
+  check-ir check-ir-fault check-ir-activity-fault
 
 # ======================================================================
 # Checks
@@ -74,7 +77,7 @@ check-clock: $(filter %_$(FLAT_SLOW).rpt,$(FLAT_REPORTS))
 	$(PYTHON) scripts/check_clock_tree.py $(FLAT_DIR) --modes $(FLAT_MODES) --corner $(FLAT_SLOW) \
 	  --pending $(CHECK_PENDING)
 
-check-ir:
+check-ir: $(IR_ACTIVITY)
 	$(IR_SESSION)
 	$(PYTHON) scripts/check_ir.py $(IR_REPORT) --pending $(CHECK_PENDING)
 
@@ -84,14 +87,17 @@ check-ir:
 
 # Both rails in one session, the report written only when both solved.
 # The database is no prerequisite, so that this never starts the flow.
-IR_SESSION = mkdir -p $(IR_DIR) && rm -f $(IR_REPORT) && \
+# $(call ir_session,ACTIVITY,FOLDER)
+ir_session = mkdir -p $(2) && rm -f $(2)/ir.rpt && \
   IR_DB=$(CHECK_SLICE_ODB) IR_LIBS="$(SLICE_TYPICAL_LIBS) $(SLICE_BANK_TYPICAL_LIB)" IR_SDC=$(SLICE_SDC) \
-  IR_BANK_POWER=$(IR_BANK_POWER) IR_BUMP_PAD=$(SLICE_BUMP_PAD) IR_OUT=$(IR_DIR) \
-  openroad -no_init -no_splash -exit -threads $(IR_THREADS) scripts/check_ir.tcl > $(IR_DIR)/ir.log 2>&1 || \
-  { tail -20 $(IR_DIR)/ir.log; exit 1; }
+  IR_BANK_POWER=$(IR_BANK_POWER) IR_BUMP_PAD=$(SLICE_BUMP_PAD) IR_OUT=$(2) \
+  IR_ACTIVITY=$(1) IR_ACTIVITY_CYCLES=$(ACTIVITY_CYCLES) \
+  openroad -no_init -no_splash -exit -threads $(IR_THREADS) scripts/check_ir.tcl > $(2)/ir.log 2>&1 || \
+  { tail -20 $(2)/ir.log; exit 1; }
+IR_SESSION = $(call ir_session,$(IR_ACTIVITY),$(IR_DIR))
 
 # The fault check reads the last report, and writes one when there is none
-$(IR_REPORT): scripts/check_ir.tcl
+$(IR_REPORT): scripts/check_ir.tcl $(IR_ACTIVITY)
 	$(IR_SESSION)
 
 # ======================================================================
@@ -214,6 +220,21 @@ check-ir-fault: $(CHECK_FAULTS)/pending $(IR_REPORT)
 	sed -i '/^section VSS/,$$d' $(CHECK_FAULTS)/ir/ir.rpt
 	! $(PYTHON) scripts/check_ir.py $(CHECK_FAULTS)/ir/ir.rpt --pending $< > $(CHECK_FAULTS)/ir_cut.log 2>&1
 	grep -q "ir.rpt has no end line" $(CHECK_FAULTS)/ir_cut.log
+
+# The workload dump is cut to half its length, and then given another
+# scope, as a dump of some other bench would have
+check-ir-fault: check-ir-activity-fault
+
+.PHONY: check-ir-activity-fault
+check-ir-activity-fault: $(ACTIVITY_VCD)
+	rm -rf $(CHECK_FAULTS)/ir_activity && mkdir -p $(CHECK_FAULTS)/ir_activity
+	head -c $$(( $$(stat -c %s $<) / 2 )) $< > $(CHECK_FAULTS)/ir_activity/cut.vcd
+	! ( $(call ir_session,$(CHECK_FAULTS)/ir_activity/cut.vcd,$(CHECK_FAULTS)/ir_activity/cut) ) > /dev/null
+	grep "covers .* of its $(ACTIVITY_CYCLES) clk cycles, so it is cut short" $(CHECK_FAULTS)/ir_activity/cut/ir.log
+	sed '0,/^ *\$$scope module dut \$$end/s//$$scope module other $$end/' $< > $(CHECK_FAULTS)/ir_activity/scope.vcd
+	! ( $(call ir_session,$(CHECK_FAULTS)/ir_activity/scope.vcd,$(CHECK_FAULTS)/ir_activity/scope) ) > /dev/null
+	grep "annotates 0 of .* top register outputs (0.00%), below 99%" $(CHECK_FAULTS)/ir_activity/scope/ir.log
+	rm -f $(CHECK_FAULTS)/ir_activity/*.vcd
 
 # ======================================================================
 # Slice n-well taps

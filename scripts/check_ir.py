@@ -67,7 +67,11 @@ try:
 except CheckError as error:
     stop(error)
 
+activity = header.get("activity", "unknown")
 print(f"database {header.get('database', 'unknown')}, every bank at {header.get('bank_power_mw', '?')} mW")
+print(f"top cells at {activity}: {header.get('top_power_mw', '?')} mW")
+if "registers" in header:
+    print(f"registers {header['registers']}")
 failures = []
 figures = []
 for rail in RAILS:
@@ -88,5 +92,6 @@ if failures:
             rows.append(f"{rail} {millivolts:.1f} mV ({percent:.2f}%) at {place}")
     row = (f"own static drop check of {os.path.basename(header.get('database', '?'))} (banks at "
            f"{header.get('bank_power_mw', '?')} mW with their pins taken as equipotential, top cells at "
-           f"STA's default activity): {', '.join(rows)}, against the top's {options.limit}%")
+           f"{header.get('top_power_mw', '?').split()[0]} mW on {activity.split(',')[0]}): {', '.join(rows)}, "
+           f"against the top's {options.limit}%")
 finish(options.pending, KEY, failures, "static drop " + ", ".join(figures), row)

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 # Run as: IR_DB=... IR_LIBS=... IR_SDC=... IR_BANK_POWER=... IR_OUT=...
-#   openroad -exit scripts/check_ir.tcl
+#   IR_ACTIVITY=... IR_ACTIVITY_CYCLES=... openroad -exit scripts/check_ir.tcl
 
 set out $::env(IR_OUT)
 file mkdir $out
@@ -120,15 +120,114 @@ foreach net_name {VDD VSS} {
 
 # The bank's power is its own sign-off figure at TT on the workload
 # activity (135.2 mW in run r14), since the slice holds the bank as an
-# abstract. Top cells run at STA's default input activity.
+# abstract.
 set bank_power [expr {$::env(IR_BANK_POWER) / 1000.0}]
 puts $report "bank_power_mw  $::env(IR_BANK_POWER)"
-if {$::env(IR_SDC) ne ""} {
-  set_power_activity -input -activity 0.1 -duty 0.5
-}
 foreach inst $banks {
   set_pdnsim_inst_power -inst [$inst getName] -power $bank_power
 }
+
+# ----------------------------------------------------------------------
+# Top cell activity
+# ----------------------------------------------------------------------
+
+# Top cells run at the activity of the bench's workload window, dumped
+# from a gate-level run of this netlist. STA's default input activity
+# stands in only when no dump is named.
+set activity [expr {[info exists ::env(IR_ACTIVITY)] ? $::env(IR_ACTIVITY) : ""}]
+set vcd_scope llc_slice_tb/dut
+set register_floor 99.0
+if {$activity eq ""} {
+  if {$::env(IR_SDC) ne ""} {
+    set_power_activity -input -activity 0.1 -duty 0.5
+  }
+  puts $report "activity       STA default, 0.1 at inputs"
+} else {
+  if {![file isfile $activity]} {
+    error "no activity dump $activity"
+  }
+  if {$::env(IR_SDC) eq ""} {
+    error "an activity dump needs the clocks of IR_SDC"
+  }
+  set cycles $::env(IR_ACTIVITY_CYCLES)
+
+  # Span of the dump
+  # OpenSTA reads a cut dump without complaint, so its first and last
+  # times are held to the window's length here, within 1% because the
+  # bench rounds the clk half period to its 1 ps step (1.072 ns cycles).
+  set units {s 1.0 ms 1e-3 us 1e-6 ns 1e-9 ps 1e-12 fs 1e-15}
+  set stream [open $activity]
+  set step ""
+  set first ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*\$timescale\s+(\d+)\s*(\w+)\s+\$end} $line -> magnitude unit]} {
+      if {![dict exists $units $unit]} {
+        error "$activity: unknown time unit '$unit'"
+      }
+      set step [expr {$magnitude * [dict get $units $unit]}]
+    } elseif {[regexp {^#(\d+)$} $line -> first]} {
+      break
+    }
+  }
+  seek $stream [expr {max(0, [file size $activity] - 1000000)}]
+  set stamps [regexp -all -inline -line {^#(\d+)$} [read $stream]]
+  close $stream
+  if {$step eq "" || $first eq "" || [llength $stamps] == 0} {
+    error "$activity: no timescale or no times, not a dump"
+  }
+  set period [sta::time_ui_sta [get_property [get_clocks clk] period]]
+  set covered [expr {([lindex $stamps end] - $first) * $step / $period}]
+  if {abs($covered - $cycles) > 0.01 * $cycles} {
+    error [format "activity dump %s covers %.1f of its %d clk cycles, so it is cut short or of another window" \
+      $activity $covered $cycles]
+  }
+  read_vcd -scope $vcd_scope $activity
+
+  # Registers annotated
+  # Every register output of the top is a net of the dumped netlist, so
+  # the floor of 99% admits only the odd register that simulation
+  # optimizes away and fails any dump of another netlist or scope.
+  set registers 0
+  set annotated 0
+  foreach pin [all_registers -output_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "llc_bank"} {
+      continue
+    }
+    incr registers
+    if {[lindex [get_property $pin activity] 2] eq "vcd"} {
+      incr annotated
+    }
+  }
+  set share [expr {$registers > 0 ? 100.0 * $annotated / $registers : 0.0}]
+  puts $report [format "activity       %s, %d clk cycles" $activity $cycles]
+  puts $report [format "registers      %d of %d outputs annotated (%.2f %%)" $annotated $registers $share]
+  report_activity_annotation > $out/annotation.rpt
+  set stream [open $out/annotation.rpt]
+  foreach line [split [string trimright [read $stream]] "\n"] {
+    if {[string trim $line] ne ""} {
+      puts $report "annotation     $line"
+    }
+  }
+  close $stream
+  if {$share < $register_floor} {
+    error [format "activity dump %s annotates %d of %d top register outputs (%.2f%%), below %.0f%%" \
+      $activity $annotated $registers $share $register_floor]
+  }
+}
+
+# Top cell power, the banks' abstracts apart
+set scene [sta::cmd_scene]
+set design_power [sta::design_power $scene]
+set bank_total 0.0
+foreach inst $banks {
+  set bank_total [expr {$bank_total + [lindex [sta::instance_power [get_cells [$inst getName]] $scene] 3]}]
+}
+lassign [lrange $design_power 4 7] - - - sequential
+lassign [lrange $design_power 8 11] - - - combinational
+lassign [lrange $design_power 12 15] - - - clock
+puts $report [format "top_power_mw   %.3f (sequential %.3f, combinational %.3f, clock %.3f)" \
+  [expr {([lindex $design_power 3] - $bank_total) * 1000.0}] [expr {$sequential * 1000.0}] \
+  [expr {$combinational * 1000.0}] [expr {$clock * 1000.0}]]
 
 # ----------------------------------------------------------------------
 # Bump sites

@@ -96,6 +96,7 @@ Every step runs, and the target fails if any of them failed. Other targets:
 | `make slice-groute`, `make slice-signoff` | the slice to global route; to GDS and its whole sign-off |
 | `make -k checks` | own checks: SLVT share, clock insertion and skew, channels, pins, bank utilization, aspect ratio, flat timing, the top's static drop, n-well taps |
 | `make checks-faults` | each own check on a planted bad input, where it must fail |
+| `make activity` | workload run of the slice's final netlist at gate level, dumping the top's activity for the static drop check |
 | `make scan-shift`, `make scan-shift-fault` | scan shift simulation through every chain, and on a broken chain |
 | `make xprop` | four-state simulation: no control output unknown after reset |
 
