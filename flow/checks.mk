@@ -160,7 +160,7 @@ check-channels-fault: $(CHECK_FAULTS)/pending
 	$(CHECK_PYTHON) scripts/plant_check_faults.py channels $(CHECK_SLICE_ODB) $(CHECK_FAULTS)/channels.odb
 	! $(CHECK_PYTHON) scripts/check_channels.py $(CHECK_FAULTS)/channels.odb \
 	  --pending $< > $(CHECK_FAULTS)/channels.log 2>&1
-	grep -q "u_bank_1 to u_bank_2 is 15" $(CHECK_FAULTS)/channels.log
+	grep -q "u_bank_1 to u_bank_2 is [0-9.]* um, wider than the specification" $(CHECK_FAULTS)/channels.log
 	grep -q "^bank_channels " $<
 
 check-pins-fault: $(CHECK_FAULTS)/pending

@@ -34,6 +34,7 @@ parasitics are placement estimates.
    r15   llc_slice GDS, sign-off    -383.8    -105300 -42.4    0          117    1,142.96 x 588 um    r15_slice_routed.rst
    r16   llc_slice GDS              -282.1    -34500  -28.5    0          0      1,142.96 x 588 um    r16_slice_trunk.rst
    r17   llc_bank  GDS, sign-off    +0.8      0       +0.3     0          0      273.24 x 233 um      r17_bank_rebuild.rst
+   r18   llc_slice GDS, sign-off    -282.1    -34560  -29.7    0          0      1,142.96 x 588 um    r18_rebuild_signoff.rst
    ===== ========= ================ ========= ======= ======== ========== ====== ==================== =====================================
 
 Hold before the clock tree is not judged. The bank's overflow comes from a
@@ -61,4 +62,7 @@ routed bank of r14 (setup at SS, hold at FF); its DRC figure is
 the detailed router's count, all 117 on the clock trunk's wide wires. The
 slice of r16 is timed in the flow after its Vt-swap round, extracted, at
 SS (setup) and FF (hold); its DRC figure is the detailed router's count,
-and its whole sign-off was lost with the machine that ran it.
+and its whole sign-off was lost with the machine that ran it. The
+slice of r18, a rebuild that repeats r16, is timed by its whole sign-off
+against the bank of the same rebuild (which repeats r14); its DRC figure is
+the router's count, and the sign-off's routing and drc rule items all pass.

@@ -15,16 +15,16 @@ llc_bank,timed_endpoints,25935
 llc_bank,wire_length_um,602892
 llc_slice,bench_hit_latency_cycles,10
 llc_slice,bench_lines_per_kcycle,1000
-llc_slice,cell_area_um2,11188.6
+llc_slice,cell_area_um2,11596.2
 llc_slice,core_area_um2,669923
 llc_slice,die_area_um2,672060
 llc_slice,excepted_endpoints,765
 llc_slice,exceptions,17
-llc_slice,hold_slack_ns,-0.042401
+llc_slice,hold_slack_ns,-0.029692
 llc_slice,max_delays_ns,16.0714
 llc_slice,period_ns,1.0714
-llc_slice,power_mw,1100.54
-llc_slice,setup_slack_ns,-0.383803
+llc_slice,power_mw,1100.63
+llc_slice,setup_slack_ns,-0.28214
 llc_slice,synth_cells,47214
 llc_slice,timed_endpoints,78513
-llc_slice,wire_length_um,3.81343e+06
+llc_slice,wire_length_um,3.80239e+06

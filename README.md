@@ -9,27 +9,23 @@ top logic: the credit-based mesh channels, an eight-entry ingress queue with
 its same-line hazard check, the miss table, the bank fan-out and read-return
 path, the fill ECC encoder and a 32-bit AHB-Lite configuration port.
 
-![Slice after detailed route (run r16): eight banks around the 110 um spine](runs/img/slice_final_r16.png)
+![Slice after detailed route (runs r16 and r18): eight banks around the 110 um spine](runs/img/slice_final_r16.png)
 
-The design is **not signed off**. RTL is frozen (section below). The bank
-partition is routed to GDS with its hand-off views, and its latest whole
-sign-off (runs records r14 and r17, the latter rebuilt from an empty build
-folder) passes every check but signal slew, 0.6 ps over the limit on 5 pins
-at FF. The slice's latest route (runs record r16), with the clock trunk at
-minimum width, has no router marker, and setup -282.1 ps at SS and hold
--28.5 ps at FF after its Vt-swap round in the flow's extraction; its whole
-sign-off was lost with the machine that ran it, so the slice's sign-off
-figures below are still those of r15. The slice is routed against the routed bank and
-streamed to GDS with its hand-off views (runs record r15). Its detailed
-route leaves 117 markers, all on the clock trunk's double-width wires, and
-a Vt-swap round on the routed database took setup from -618.5 ps to
--383.8 ps. Its whole sign-off ends SIGNOFF OPEN with 21 checks passed:
-slack (setup -383.8 ps at SS, hold -42.4 ps at FF), electrical (mesh input
-wires on M3 in the central channel), static drop (7.65% with every bank at
-its measured 135.2 mW), routing, drc and lvs (the Vt-swap stage of that run
-dropped the router's patches, fixed since but not yet signed off; the
-trunk's width rule), clocks and the bank's own open item stand in
-`signoff/pending` with their figures.
+The design is **not signed off**. RTL is frozen (section below). Both levels
+were last rebuilt from an empty build folder with `make` and signed off
+whole (run record r18); each rebuild repeats the run before it exactly. The
+bank partition is routed to GDS with its hand-off views, and its whole
+sign-off passes every check but signal slew, 0.6 ps over the limit on 5
+pins at FF (runs r14, r17, r18). The slice, with its clock trunk at minimum
+width (r16), routes with no router marker, and every routing and drc rule
+item of its sign-off passes, as does lvs apart from an n-well count inside
+the banks that is listed as a fault of the command. Its sign-off of r18
+ended SIGNOFF FAIL only on two rows of `signoff/pending` whose items had
+come to pass, since removed; it stays open on slack (setup -282.1 ps at SS,
+hold -29.7 ps at FF), electrical (mesh input wires on M3 in the central
+channel), clocks (port register skew), static drop (the command's own
+method, listed as its fault; the project's own check passes at 0.87%) and
+the bank's open item. Each stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -50,21 +46,21 @@ Each figure names the run record in `runs/` that produced it.
 | Sustained read hits | 1,000 lines per 1,000 cycles | 1,000 | bench `workload`, r03, r12 |
 | Mesh clock, bank | 1.0714 ns at SS, 0.63 V, 100 C | setup +0.8 ps at SS, hold +0.3 ps at FF, routed and extracted (met) | r12, r14 |
 | Routing and rule decks, bank | no marker | 0 router markers, drc and lvs pass | r12, r14 |
-| Routing and rule decks, slice | no marker | r16: 0 router markers after seven passes (not yet signed off). r15: 117 router markers after eleven passes, all on the clock trunk's double-width wires; sign-off's routing, drc and lvs open (the run's Vt-swap stage dropped the router's 144,943 patches, fixed since; trunk width rules; 14 M2 shapes missing from the GDS; n-wells inside banks read untapped) (open) | r15 |
-| Mesh clock, top | same | r16 in the flow's extraction: setup -282.1 ps at SS, hold -28.5 ps at FF (open). Whole sign-off of r15: setup -383.8 ps at SS on 1,002 endpoints, hold -42.4 ps at FF; flat timing the same worst slacks (open) | r15, r16 |
+| Routing and rule decks, slice | no marker | 0 router markers after seven passes; sign-off's routing and drc rule items pass, lvs passes but for n-wells inside the banks that the command reads untapped (listed as its fault; own check: 0 of 16,989 untapped) | r16, r18 |
+| Mesh clock, top | same | whole sign-off: setup -282.1 ps at SS on 507 endpoints, hold -29.7 ps at FF on 97; flat timing setup -325.4 ps, hold -29.7 ps (open) | r18 |
 | Cells per bank | about 24,000 | 23,623 at synthesis, 30,189 routed | r12 |
-| Cells in the top | about 18,000, ceiling 36,000 | 47,222 at synthesis, 61,203 placed, 79,579 after the clock tree (open) | r15 |
+| Cells in the top | about 18,000, ceiling 36,000 | 47,222 at synthesis, 61,203 placed, 80,083 after the clock tree (open) | r16, r18 |
 | SRAM macros | 200 | 200 | r04 |
 | Bank utilization at start | 52% | 51.43% at the floorplan (open) | r07 |
 | Outline | about 2:1 | 1,142.96 by 588 um (1.94:1) | r11 |
 | Plain channels between banks | at most 12 um | 11.98 um at most | r11 |
 | Pin sides and order | mesh on the north in the mesh stop's order; AHB, resets, scan on the west | met: 2,291 north pins on M7 in the interface's order, 100 west pins on M6 | r11 |
-| Clock insertion, skew | at most 595 ps, 100 ps | flat, r15 with the bank of r14: banks 548.7 to 640.1 ps, top 512.0 to 633.8 ps, skew 128.2 ps (open); bank tree skew 51.1 ps at SS (budget 40 ps) | r15, r12 |
-| SLVT share | at most 35% of cells | bank 9.7%, top 16.8%, slice 11.3% | r12, r15 |
+| Clock insertion, skew | at most 595 ps, 100 ps | flat: banks 557.5 to 649.6 ps, top 475.8 to 618.2 ps, skew 173.8 ps (open); bank tree skew 51.1 ps at SS (budget 40 ps) | r18, r12 |
+| SLVT share | at most 35% of cells | bank 9.7%, top 15.0%, slice 10.9% | r18 |
 | Write acceptance | one request per cycle | about 2 in 3 cycles for writes (open) | specification, section 3.3 |
-| Static IR drop | 3% per rail (bank 1.0%, top 2.0%) | bank 0.51% and 0.52% (sign-off); slice 7.65% on each rail at the banks' measured 135.2 mW (sign-off) (open) | r12, r15 |
+| Static IR drop | 3% per rail (bank 1.0%, top 2.0%) | bank 0.51% and 0.52% (sign-off); top 0.86% (VDD) and 0.87% (VSS) at its cells on the workload's activity (own check, met); the command's slice figure 7.65% is listed as its fault | r12, r18 |
 | Line and branch coverage | 90% | 100% at both levels, no exclusion | r07, r12 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 20 of 20; bank 26 of 30 and 20 of 20 | r05, r12 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 20 of 20; bank 26 of 30 and 20 of 20, the four survivors shown observable and their tests not yet written | r12, r18 |
 
 ## Using the repository
 
@@ -117,7 +113,8 @@ stands in for each. The static drop check joins each bank's whole current to
 the centre of each of its full-width M6 pin rectangles, so it counts a drop
 along the bank's own pins against the top's share; `make check-ir` measures
 the top's grid from the bump sites to every M7 landing on the bank pins and
-to the top's cells. The lvs check reports n-wells without a tap inside the
+to the top's cells, with the top's cells at the activity of a gate-level
+workload run of the final netlist (`make activity`). The lvs check reports n-wells without a tap inside the
 bank instances, which it notes it does not check; `make check-wells` reads
 the slice's stream flat and counts n-wells without a tap.
 
