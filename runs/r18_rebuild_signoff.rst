@@ -50,8 +50,8 @@ tags.
    6: bit 0 of the pending table's victim    a dirty victim with an even tag in way 15,    the victim-read cases in bank 0 with a tag
    tag stuck at 1                            then a read of the victim one cycle after     base that makes way 15's tag even (every
                                              the miss that reserves it: the mutant         bank-0 victim tag of the bench is odd)
-   (``u_pending.line_match``)
                                              misses instead of answering pending
+   (``u_pending.line_match``)
    21: ``valid[6]`` inverted in group 1's    ways 4, 5 and 7 reserved with fills held,     a bank-0 case with held fills on the dirty
    present bit (``u_way_state``)             way 6 valid and farthest: the next miss       prepare set that checks the fourth miss's
                                              reserves way 15 instead of way 6              write-back way
