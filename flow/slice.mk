@@ -90,8 +90,20 @@ SLICE_TRUNK_PIN_LIMIT := 20
 SLICE_BANK_INSERTION := 235
 
 # global route
-SLICE_LAYER_ADJUSTMENT := 0.25
-SLICE_M6_ADJUSTMENT    := 0.10
+# Capacity shares held back on M2 to M5 and on M6. On the tree of run r21,
+# with 0.25 and 0.10 and the north margin closed (1.0), the first route
+# left 221 overflowing gcells (diagnostic run of three congestion passes),
+# and the full stage was stopped after twelve of its thirty passes. With the
+# margin open the count fell to 188 (total overflow 301, 238 of it on M6),
+# at the mouth of the channel between the upper banks 5 and 6 (x = 550 to
+# 600 um), where the mesh port cells and the banks' own pins meet the
+# spine's top row. With 0.20, 0.0 and the margin open, the stage ended
+# without overflow after 13 passes (26.5 minutes, run r24); with the margin
+# closed it was still congested after 21.
+SLICE_LAYER_ADJUSTMENT := 0.20
+SLICE_M6_ADJUSTMENT    := 0.0
+# Capacity share taken from M2, M4 and M6 over the north margin (0: none)
+SLICE_NORTH_ADJUSTMENT := 0
 # Slew repair round on the router's parasitics (1 on, 0 off)
 SLICE_GROUTE_REPAIR    := 1
 # Setup round after the slew round on the router's parasitics (1 on, 0 off)
@@ -125,7 +137,7 @@ export SLICE_CHANNEL SLICE_SPINE SLICE_EDGE_X SLICE_EDGE_Y SLICE_HALO
 export SLICE_STRAP_PITCH SLICE_M7_PITCH SLICE_M7_WIDTH SLICE_M7_PAIR SLICE_BANK_M7_PAIR SLICE_M8_PITCH SLICE_BUMP_PITCH SLICE_BUMP_PAD
 export SLICE_PIN_STEP
 export SLICE_DENSITY SLICE_FANOUT_MOVE SLICE_TRUNK_BUFFER SLICE_TRUNK_PITCH SLICE_TRUNK_WIDTH SLICE_TRUNK_PIN_LIMIT
-export SLICE_BANK_INSERTION SLICE_LAYER_ADJUSTMENT SLICE_M6_ADJUSTMENT SLICE_GROUTE_REPAIR SLICE_GROUTE_SETUP SLICE_GROUTE_HOLD SLICE_GROUTE_CRITICAL
+export SLICE_BANK_INSERTION SLICE_LAYER_ADJUSTMENT SLICE_M6_ADJUSTMENT SLICE_NORTH_ADJUSTMENT SLICE_GROUTE_REPAIR SLICE_GROUTE_SETUP SLICE_GROUTE_HOLD SLICE_GROUTE_CRITICAL
 export SLICE_FAST_LIBS SLICE_TYPICAL_LIBS
 export SLICE_FLOW := flow
 export BANK_LEF          := $(SLICE_BANK_LEF)
@@ -250,7 +262,7 @@ $(SLICE_DIR)/4_1_cts.odb: $(SLICE_STAMPS)/cts.sha
 	  $(SLICE_OPENROAD) flow/slice_cts.tcl)
 
 # Global route, stopping on overflow
-$(eval $(call slice_stamp,groute,flow/slice_groute.tcl flow/slice_corners.tcl $(SLICE_COMMON) $(SLICE_DIR)/4_1_cts.odb,$(SLICE_REPAIR_DONT_USE) $(SLICE_FAST_LIBS) $(SLICE_LAYER_ADJUSTMENT) $(SLICE_M6_ADJUSTMENT) $(SLICE_GROUTE_REPAIR) $(SLICE_GROUTE_SETUP) $(SLICE_GROUTE_HOLD) $(SLICE_GROUTE_CRITICAL),$(SLICE_CORNER_VIEWS)))
+$(eval $(call slice_stamp,groute,flow/slice_groute.tcl flow/slice_corners.tcl $(SLICE_COMMON) $(SLICE_DIR)/4_1_cts.odb,$(SLICE_REPAIR_DONT_USE) $(SLICE_FAST_LIBS) $(SLICE_LAYER_ADJUSTMENT) $(SLICE_M6_ADJUSTMENT) $(SLICE_NORTH_ADJUSTMENT) $(SLICE_GROUTE_REPAIR) $(SLICE_GROUTE_SETUP) $(SLICE_GROUTE_HOLD) $(SLICE_GROUTE_CRITICAL),$(SLICE_CORNER_VIEWS)))
 $(SLICE_DIR)/5_1_groute.odb: $(SLICE_STAMPS)/groute.sha
 	$(call slice_run,5_1_groute,SLICE_IN_DB=$(SLICE_DIR)/4_1_cts.odb SLICE_OUT_DB=$@ \
 	  SLICE_REPORTS=$(SLICE_REPORTS) SLICE_DONT_USE="$(SLICE_REPAIR_DONT_USE)" \

@@ -75,9 +75,16 @@ foreach bank [concat $upper_banks [list [list $die_right 0 0]]] {
 set margin_bottom [tcl::mathfunc::max {*}[lmap bank $upper_banks {
   expr {[lindex $bank 2] + [ord::dbu_to_microns [[[ord::get_db] findMaster llc_bank] getHeight]]}
 }]]
-foreach layer {M2 M4 M6} {
-  set_global_routing_region_adjustment [list [ord::dbu_to_microns [$die xMin]] $margin_bottom $die_right $die_top] \
-    -layer $layer -adjustment 1.0
+# SLICE_NORTH_ADJUSTMENT sets that share (0 leaves the margin as it is).
+# The flow now leaves it at 0: closed, the margin left the router unable to
+# clear the channel mouth between banks 5 and 6 (run r24, see slice.mk),
+# and since run r21 the port cells stand right below their pins, so a jog
+# along the margin gains a net nothing.
+if {$::env(SLICE_NORTH_ADJUSTMENT) > 0} {
+  foreach layer {M2 M4 M6} {
+    set_global_routing_region_adjustment [list [ord::dbu_to_microns [$die xMin]] $margin_bottom $die_right $die_top] \
+      -layer $layer -adjustment $::env(SLICE_NORTH_ADJUSTMENT)
+  }
 }
 
 # A route that still overflows after the repair round stops the flow, so
