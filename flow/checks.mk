@@ -19,11 +19,13 @@ FLAT_SLICE_OUT ?= build/signoff_slice_full
 FLAT_DIR       ?= $(CHECKS_DIR)/flat
 FLAT_MODES     := func shift
 FLAT_SLOW      ?= SS
+FLAT_TYPICAL   ?= TT
 FLAT_FAST      ?= FF
-FLAT_CORNERS   := $(FLAT_SLOW) $(FLAT_FAST)
+FLAT_CORNERS   := $(FLAT_SLOW) $(FLAT_TYPICAL) $(FLAT_FAST)
 FLAT_THREADS   ?= 2
-FLAT_LIBS_$(FLAT_SLOW) := $(SLOW_LIBS) $(MACRO_LIBS)
-FLAT_LIBS_$(FLAT_FAST) := $(FAST_LIBS) $(MACRO_LIBS)
+FLAT_LIBS_$(FLAT_SLOW)    := $(SLOW_LIBS) $(MACRO_LIBS)
+FLAT_LIBS_$(FLAT_TYPICAL) := $(TYPICAL_LIBS) $(MACRO_LIBS)
+FLAT_LIBS_$(FLAT_FAST)    := $(FAST_LIBS) $(MACRO_LIBS)
 FLAT_REPORTS   := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).rpt))
 
 # Bank port groups and the limits of each bank placement

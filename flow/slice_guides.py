@@ -25,8 +25,14 @@ def um(value):
 channels = ["req_", "wdat_", "rdat_", "miss_", "fill_", "wb_"]
 
 # Cells take this share of the row length in their channel band, which
-# leaves room beside them for the storage and logic that they feed.
-fill = 0.5
+# leaves room beside them for the storage and logic that they feed. At
+# half the row length the rdat_, miss_ and fill_ bands stood 20 rows deep
+# against the spine top, where the upper banks' own pins also enter, and
+# global route of run r21 overflowed there: 118 of 188 overflowing gcells
+# at x = 550 to 600 um just inside the banks' edges (no horizontal
+# capacity) and 62 in the spine's top gcell row beside them, all
+# horizontal. A third spreads each band over about 30 rows.
+fill = 0.33
 
 
 def is_register(inst):

@@ -21,6 +21,8 @@ CHAINS = 8
 MESH_PORTS = ("req_", "wdat_", "rdat_", "miss_", "fill_", "wb_")
 # Height of a serpentine band within a clock section, in um
 SCAN_BAND = 10.0
+# Distance from a scan pin within which a chain's end register may stand, in um
+SCAN_END_REACH = 100.0
 
 
 def bank_pin(index, pin):
@@ -217,6 +219,61 @@ def pair_synchronizers(segments):
     return paired
 
 
+def pin_point(iterm_or_bterm):
+    box = iterm_or_bterm.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def distance(inst, point):
+    x, y = centre(inst)
+    return abs(x - point[0]) + abs(y - point[1])
+
+
+def chain_ends(segments, west, opens_with_ahb):
+    # Chain heads and tails
+    # All scan pins stand on the west edge, and every chain leaves the top
+    # into bank 0 at the west end, while the stitch by section puts most
+    # chains' registers far east along the spine. The port path from
+    # scan_in and the path into bank 0 then carry the whole distance in
+    # their share of the cycle (run r21, tree stage: scan_in[5] through
+    # nine repeaters, 565 ps, to u_return.wb_data[266], -86.8 ps). A chain
+    # whose first or last register stands more than SCAN_END_REACH from its
+    # pin takes a register of the westmost section nearest that pin as its
+    # head or tail, so that the long hop runs between two registers, which
+    # have the whole cycle. No synchronizer stage is moved.
+    taken = set()
+    free = [inst for inst in west if not re.search(r"\.(meta|q)\$", inst.getName())]
+
+    def nearest(point):
+        best = min((inst for inst in free if inst.getName() not in taken),
+                   key=lambda inst: distance(inst, point))
+        taken.add(best.getName())
+        return best
+
+    heads, tails = {}, {}
+    for chain in range(CHAINS):
+        if not segments[chain]:
+            continue
+        pin = pin_point(block.findBTerm(f"scan_in[{chain}]"))
+        if not (chain == CHAINS - 1 and opens_with_ahb) and \
+                distance(segments[chain][0], pin) > SCAN_END_REACH * dbu:
+            heads[chain] = nearest(pin)
+        into_bank = pin_point(bank_pin(0, f"scan_in[{chain}]"))
+        if distance(segments[chain][-1], into_bank) > SCAN_END_REACH * dbu:
+            tails[chain] = nearest(into_bank)
+    moved = {inst.getName() for inst in list(heads.values()) + list(tails.values())}
+    ended = []
+    for chain in range(CHAINS):
+        cells = [inst for inst in segments[chain] if inst.getName() not in moved]
+        if chain in heads:
+            cells.insert(0, heads[chain])
+        if chain in tails:
+            cells.append(tails[chain])
+        ended.append(cells)
+    print(f"chain ends: heads for chains {sorted(heads)}, tails for chains {sorted(tails)}")
+    return ended
+
+
 def stitch():
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     domains = {}
@@ -256,6 +313,7 @@ def stitch():
         start += share[chain]
     segments[CHAINS - 1] += order[start:]
     segments = pair_synchronizers(segments)
+    segments = chain_ends(segments, sections[0][1], bool(ahb))
 
     lockup_master = db.findMaster("DLLx1_ASAP7_75t_L")
     for chain in range(CHAINS):
