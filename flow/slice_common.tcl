@@ -20,14 +20,19 @@ proc slice_read_views {} {
   read_liberty $::env(BANK_LIB)
 }
 
-# Signal wires are estimated at the M4 to M6 average and clock wires at
-# M5, because the platform's own clock figure is M2's.
+# Signal wires are estimated at the M2 to M7 average and clock wires at
+# M5, because the platform's own clock figure is M2's. The router puts
+# about two fifths of the top's signal wire on M2 and M3 (run r24, global
+# route usage M2 1.58, M3 1.71, M4 1.73, M5 1.06, M6 1.13, M7 0.90 million
+# track gcells), which averages 26 ohm/um against 17 at M4 to M6 and
+# 24 at M2 to M7. With the M4 to M6 estimate the tree stage read -61.6 ps
+# and global route -303.3 ps with 2,852 endpoints failing.
 proc slice_read_db {} {
   slice_read_views_libs
   read_db $::env(SLICE_IN_DB)
   read_sdc $::env(SLICE_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -signal -layers {M4 M5 M6}
+  set_wire_rc -signal -layers {M2 M3 M4 M5 M6 M7}
   set_wire_rc -clock -layer M5
 }
 

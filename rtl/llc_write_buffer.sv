@@ -64,27 +64,48 @@ module llc_write_buffer (
   logic [WDAT_SLOTS-1:0] alloc;
   logic [WDAT_SLOTS-1:0] release_mask;
 
+  logic [WDAT_SLOTS-1:0] used_next;
+  logic [WDAT_SLOTS-1:0] alloc_next;
+
+  // The lowest free slot takes the transfer in the port register.
   always_comb begin
-    alloc       = '0;
     arrive_slot = '0;
     for (int s = WDAT_SLOTS - 1; s >= 0; s--) begin
       if (!used[s]) begin
-        alloc       = WDAT_SLOTS'(1) << s;
         arrive_slot = 4'(s);
       end
     end
-    alloc = alloc & {WDAT_SLOTS{port_valid}};
   end
 
   assign arrive       = port_valid;
   assign release_mask = ({WDAT_SLOTS{release_install}} & (WDAT_SLOTS'(1) << release_install_slot))
                       | ({WDAT_SLOTS{release_hit}} & (WDAT_SLOTS'(1) << release_hit_slot));
+  assign used_next    = (used & ~release_mask) | alloc;
+
+  // Slot write enables
+  // Each slot's clock gate is split into leaf gates along the spine, so
+  // its enable is a register: the choice of slot is made a cycle ahead,
+  // from the transfer that the port register takes and the slots in use
+  // after this edge, and is the same choice as the lowest free slot of
+  // the port register's cycle. Decoded after the port register, the enable
+  // missed its gating check by 303.3 ps at global route (run r24).
+  always_comb begin
+    alloc_next = '0;
+    for (int s = WDAT_SLOTS - 1; s >= 0; s--) begin
+      if (!used_next[s]) begin
+        alloc_next = WDAT_SLOTS'(1) << s;
+      end
+    end
+    alloc_next = alloc_next & {WDAT_SLOTS{wdat_valid & accept}};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      used <= '0;
+      used  <= '0;
+      alloc <= '0;
     end else begin
-      used <= (used & ~release_mask) | alloc;
+      used  <= used_next;
+      alloc <= alloc_next;
     end
   end
 
@@ -129,6 +150,10 @@ module llc_write_buffer (
 
   // Credits keep a slot free for every transfer
   assert property (@(posedge clk) disable iff (!rst_n) !(port_valid && (&used)));
+
+  // The registered enable picks the lowest free slot of its cycle
+  assert property (@(posedge clk) disable iff (!rst_n)
+    alloc == (port_valid ? WDAT_SLOTS'(WDAT_SLOTS'(1) << arrive_slot) : WDAT_SLOTS'(0)));
 
   // Only a slot in use is released
   assert property (@(posedge clk) disable iff (!rst_n) !(|(release_mask & ~used)));
