@@ -927,19 +927,23 @@ four usable tracks in a 0.57 um gcell and the pins took three. The pins
 therefore stand on every fourth track (0.256 um), only over the upper banks,
 and keep 0.6 um clear of each M7 strap, so they spread over 717.6 um in the
 middle of the north edge. The pin sides and order are given in *Grenadine LLC
-slice: integration notes*, section 3. The global route gives the horizontal
-layers no capacity in the margin between the upper banks and the north edge,
-so that no mesh wire turns off its M7 track before the spine. The mesh nets
-are left out of every repair, because a repeater on one could only stand in
-the spine away from its straight run.
+slice: integration notes*, section 3. The margin between the upper banks and
+the north edge keeps its horizontal capacity at global route: closed, it
+left the router unable to clear the mouth of the channel between banks 5 and
+6, where the port cells and the upper banks' own pins meet the spine's top
+row (run r24). The mesh nets are left out of every repair, because a repeater on one
+could only stand in the spine away from its straight run. The port cells of
+each channel take a third of the row length in their band below the pins,
+about 30 rows.
 
-The spine's logic is placed in regions found by query, following the data
-flow. The ingress queue, the miss table, issue and the down-data register,
-with the logic that drives only them, stand in one region at the centre of
-the spine. The response OR stages of each spine half stand in a region at
-the fork between that half's bank columns. The mesh port cells stay below
-their pins. Each region spans the spine below the port rows and is as wide
-as its cells need at 25% density, and at least 60 um.
+The spine's logic is placed without regions. Regions that followed the data
+flow (the queue, the miss table, issue and the down-data register at the
+centre, and the response OR stages of each half at the fork between that
+half's bank columns) were tried in run r21: with all three the placer did not converge,
+and the centre region alone doubled the wire length and took the worst slack
+before repair from -1,205 to -1,905 ps. The mesh port cells stay below their
+pins, and the flow's scan stitch and the timing-driven placer keep the rest
+near the logic it serves.
 
 12 Power
 ========
