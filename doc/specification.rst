@@ -175,9 +175,13 @@ before it reaches the counter.
 The issue register at edge 2 drives one header to all banks with one
 ``pass_valid`` per bank. The issue also records the data source of the pass (a
 write-data slot or a fill entry). The data is read and, for a fill, SEC-DED
-encoded into the down-data register at edge 4, which all banks share. The
-kind, bank, miss table index or fill entry, ID and opcode of each pass are
-staged in the top from edge 2 to the response at edge 9.
+encoded into the down-data register at edge 4. There is one such register
+for each half of the banks (banks 0, 1, 6 and 7 in the west, 2 to 5 in the
+east), and only the register of the pass's half loads: a single register
+could not reach the banks at both ends of the spine within their input
+budget (run r24). The kind, bank, miss table index or fill entry, ID and
+opcode of each pass are staged in the top from edge 2 to the response at
+edge 9.
 
 3.3 Buffers and credit loops
 ----------------------------
@@ -904,7 +908,7 @@ columns therefore uses less than half the supply. The farthest bank pin lies
 which sets the wire of edges 3 and 9.
 
 The cuts at the centre also carry the wires of the channel logic. These are the
-write-data buffer to the down-data register (576), the fill buffer to the
+write-data buffer to the down-data registers (576 each), the fill buffer to the
 encoder (576) and to the ``rdat_`` output register (512), and the return
 register to the ``wb_`` output register (512). The response merge is grouped by
 spine half, so that no bank's response crosses the centre on its own. Each bit

@@ -31,7 +31,7 @@ MIN_WIDTH = 60.0
 # Fan-in levels of logic that may join their registers' region
 CONE_DEPTH = 6
 
-CENTRE_MODULES = ("u_ingress_queue.", "u_miss_table.", "u_issue.", "u_down_data.")
+CENTRE_MODULES = ("u_ingress_queue.", "u_miss_table.", "u_issue.")
 
 
 def um(value):

@@ -56,6 +56,7 @@ module llc_issue (
   output logic              data_valid,
   output logic [1:0]        data_kind,
   output logic              data_write,
+  output logic              data_east,
   output logic [3:0]        data_slot,
   output logic [1:0]        data_fill_entry,
   output logic              next_resp_valid,
@@ -297,6 +298,7 @@ module llc_issue (
     logic [3:0] index;
     logic [1:0] fill_entry;
     logic [3:0] slot;
+    logic       east;
   } context_t;
 
   context_t issue_context;
@@ -308,6 +310,7 @@ module llc_issue (
   assign issue_context.index      = issue_source.index;
   assign issue_context.fill_entry = issue_source.fill_entry;
   assign issue_context.slot       = issue_source.slot;
+  assign issue_context.east       = |(issue_source.bank & EAST_BANKS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -333,6 +336,7 @@ module llc_issue (
   assign data_valid      = data_context.valid;
   assign data_kind       = data_context.kind;
   assign data_write      = data_context.write;
+  assign data_east       = data_context.east;
   assign data_slot       = data_context.slot;
   assign data_fill_entry = data_context.fill_entry;
 

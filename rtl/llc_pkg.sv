@@ -24,6 +24,9 @@ package llc_pkg;
 
   // Write-data buffer, one slot for each wdat_ credit
   localparam int WDAT_SLOTS  = 12;
+  // Banks 2 to 5 stand in the east half of the slice, each half with its
+  // own down-data register
+  localparam logic [7:0] EAST_BANKS = 8'b0011_1100;
 
   // Pass kinds
   localparam logic [1:0] PASS_LOOKUP  = 2'd0;

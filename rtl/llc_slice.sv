@@ -167,6 +167,7 @@ module llc_slice (
   logic        data_valid;
   logic [1:0]  data_kind;
   logic        data_write;
+  logic        data_east;
   logic [3:0]  data_slot;
   logic [1:0]  data_fill_entry;
   logic        next_resp_valid;
@@ -180,8 +181,9 @@ module llc_slice (
   logic [1:0]  resp_fill_entry;
   logic [3:0]  resp_slot;
 
-  // Down data
-  logic [575:0] wr_data;
+  // Down data, one register for each half of the banks
+  logic [575:0] wr_data_west;
+  logic [575:0] wr_data_east;
 
   // Bank responses
   logic [7:0]        rsp_valid;
@@ -412,6 +414,7 @@ module llc_slice (
     .data_valid      (data_valid),
     .data_kind       (data_kind),
     .data_write      (data_write),
+    .data_east       (data_east),
     .data_slot       (data_slot),
     .data_fill_entry (data_fill_entry),
     .next_resp_valid (next_resp_valid),
@@ -436,14 +439,29 @@ module llc_slice (
   assign down_from_fill = (data_kind == PASS_FILL);
   assign down_load      = data_valid & (down_from_fill | (data_kind == PASS_INSTALL) | ((data_kind == PASS_LOOKUP) & data_write));
 
-  llc_down_data u_down_data (
+  // One 576-bit register could not reach the banks at both ends of the
+  // spine within their input budget (run r24, global route: 721 bank
+  // wr_data inputs missing setup by up to 283.6 ps). Each half of the banks
+  // has its own register, which loads only for a pass to a bank of its
+  // half; the bank reads wr_data only for its own passes.
+  llc_down_data u_down_data_west (
     .clk         (clk),
     .scan_en     (scan_en),
-    .load        (down_load),
+    .load        (down_load & ~data_east),
     .from_fill   (down_from_fill),
     .slot_data   (slot_data),
     .fill_code   (fill_down_code),
-    .wr_data     (wr_data)
+    .wr_data     (wr_data_west)
+  );
+
+  llc_down_data u_down_data_east (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .load        (down_load & data_east),
+    .from_fill   (down_from_fill),
+    .slot_data   (slot_data),
+    .fill_code   (fill_down_code),
+    .wr_data     (wr_data_east)
   );
 
   // ------------------------------------------------------------------
@@ -470,7 +488,7 @@ module llc_slice (
     .pass_way         (pass_way),
     .pass_sig         (pass_sig),
     .pass_allocate    (pass_allocate),
-    .wr_data          (wr_data),
+    .wr_data          (wr_data_west),
     .rsp_valid        (rsp_valid[0]),
     .rsp_hit          (rsp_hit[0]),
     .rsp_pending      (rsp_pending[0]),
@@ -498,7 +516,7 @@ module llc_slice (
     .pass_way         (pass_way),
     .pass_sig         (pass_sig),
     .pass_allocate    (pass_allocate),
-    .wr_data          (wr_data),
+    .wr_data          (wr_data_west),
     .rsp_valid        (rsp_valid[1]),
     .rsp_hit          (rsp_hit[1]),
     .rsp_pending      (rsp_pending[1]),
@@ -526,7 +544,7 @@ module llc_slice (
     .pass_way         (pass_way),
     .pass_sig         (pass_sig),
     .pass_allocate    (pass_allocate),
-    .wr_data          (wr_data),
+    .wr_data          (wr_data_east),
     .rsp_valid        (rsp_valid[2]),
     .rsp_hit          (rsp_hit[2]),
     .rsp_pending      (rsp_pending[2]),
@@ -554,7 +572,7 @@ module llc_slice (
     .pass_way         (pass_way),
     .pass_sig         (pass_sig),
     .pass_allocate    (pass_allocate),
-    .wr_data          (wr_data),
+    .wr_data          (wr_data_east),
     .rsp_valid        (rsp_valid[3]),
     .rsp_hit          (rsp_hit[3]),
     .rsp_pending      (rsp_pending[3]),
@@ -582,7 +600,7 @@ module llc_slice (
     .pass_way         (pass_way),
     .pass_sig         (pass_sig),
     .pass_allocate    (pass_allocate),
-    .wr_data          (wr_data),
+    .wr_data          (wr_data_east),
     .rsp_valid        (rsp_valid[4]),
     .rsp_hit          (rsp_hit[4]),
     .rsp_pending      (rsp_pending[4]),
@@ -610,7 +628,7 @@ module llc_slice (
     .pass_way         (pass_way),
     .pass_sig         (pass_sig),
     .pass_allocate    (pass_allocate),
-    .wr_data          (wr_data),
+    .wr_data          (wr_data_east),
     .rsp_valid        (rsp_valid[5]),
     .rsp_hit          (rsp_hit[5]),
     .rsp_pending      (rsp_pending[5]),
@@ -638,7 +656,7 @@ module llc_slice (
     .pass_way         (pass_way),
     .pass_sig         (pass_sig),
     .pass_allocate    (pass_allocate),
-    .wr_data          (wr_data),
+    .wr_data          (wr_data_west),
     .rsp_valid        (rsp_valid[6]),
     .rsp_hit          (rsp_hit[6]),
     .rsp_pending      (rsp_pending[6]),
@@ -666,7 +684,7 @@ module llc_slice (
     .pass_way         (pass_way),
     .pass_sig         (pass_sig),
     .pass_allocate    (pass_allocate),
-    .wr_data          (wr_data),
+    .wr_data          (wr_data_west),
     .rsp_valid        (rsp_valid[7]),
     .rsp_hit          (rsp_hit[7]),
     .rsp_pending      (rsp_pending[7]),
