@@ -266,7 +266,11 @@ at which the data is captured at the port.
    ====== =====================================================================
 
 The loop is 12 cycles, so 12 slots and 12 credits sustain one write per cycle.
-A slot is released only when its write is complete, which is when its hit is
+The slot is chosen at edge 0, as the lowest slot that is free after that
+edge, and the choice is registered as the enable of the slot's clock gate,
+because the slot's leaf gates stand along the whole spine. Decoded after the
+port register, the enable missed its gating check by 303.3 ps at global route
+(run r24). A slot is released only when its write is complete, which is when its hit is
 in the return register or when its INSTALL reads the slot into the down-data
 register at edge 4. A LOOKUP of a write, new or replayed, also reads the slot
 at edge 4, but a miss or pending answer keeps the slot, because the INSTALL or
@@ -1372,3 +1376,7 @@ following points, each for the reason given.
     pass carries ``pass_allocate``. In the plan a lookup held one of eight
     entries from its issue to its response, so one long miss cut read hits to
     seven in eight cycles and eight misses stopped them (DR-24).
+23. Each half of the banks has its own down-data register, which loads only
+    for a pass to a bank of its half (section 3.2). The plan's one register
+    for all eight banks missed setup at the outer banks' ``wr_data`` inputs by
+    up to 283.6 ps at global route (run r24).
