@@ -32,7 +32,10 @@ and repeaters every 150 um (section 10), made with the statement of work and
 the changed plan. DR-80 to DR-85 come from a review of the sixteen-entry miss
 table with eight miss IDs and ``pass_allocate`` (DR-24) and of the twelve
 write-data slots (DR-25), made with the statement of work and the changed
-specification and interface. A serious finding loses or corrupts data, hangs the
+specification and interface. DR-86 to DR-89 come from a review of the down
+data split by bank half and of the registered write-data slot choice (items
+23 of section 16 and section 3.3), made with the statement of work and the
+changed specification and interface. A serious finding loses or corrupts data, hangs the
 slice or misses a target. A minor one weakens the replacement policy or a
 check. Each fix is part of *Grenadine LLC slice: specification*, in the section
 given in the table, and of *Grenadine LLC slice: interface*.
@@ -1079,3 +1082,50 @@ The findings are listed in the table below.
      - testbench run collisions (write answered pending without an ID,
        replayed while other writes reuse every freed slot)
      - fixed
+   * - DR-86
+     - Section 2.1 still gave one 576-bit down-data register for all banks, and
+       section 7 one register. A monitor built from it expects every bank's
+       ``wr_data`` to follow every pass with data, while only the register of
+       the pass's half loads.
+     - minor
+     - Section 2.1 and section 7 give one register for each half of the banks.
+     - 2.1, 7
+     - testbench runs, all passing on the split (run r24); a copy with bank 2
+       in the west half fails the replace run with wrong read data
+     - fixed
+   * - DR-87
+     - The split moves up to 284 um of the down bus into the top's path that
+       ends at edge 4 (slot mux or fill encoder into the half register), which
+       the stage budgets did not cover. A slot at one end of the spine stands
+       up to about 850 um from the other half's register.
+     - serious
+     - Section 4 gives the top's edge-4 path the whole 1,041 ps and its
+       length. If global route misses it, the source is read into a central
+       register at edge 3.
+     - 4
+     - global route of the fourth build of run r24: worst setup at the D pins
+       of each half register and at every bank's ``wr_data`` pins, gating
+       checks of the half registers' leaf gates
+     - open
+   * - DR-88
+     - The registered slot choice takes the ``wdat_`` valid from the port, so
+       its flops may stand by the ``wdat_`` pins and their nets still run up
+       to about 900 um to the slot's leaf gates, the wire that missed its
+       gating check by 303.3 ps.
+     - serious
+     - Section 3.3 states the choice as built. The gating checks of the slot
+       leaf gates are read at global route, with the choice flops' distance
+       to the gates; if they miss, the flops are duplicated by spine section.
+     - 3.3
+     - global route of the third and fourth builds of run r24: worst gating
+       check of every write-data slot's leaf gates
+     - open
+   * - DR-89
+     - The top's flop and cell counts and the scan chain lengths predate both
+       changes (the full load grows from 5,141 to 5,741 shift cycles).
+     - minor
+     - Sections 13 and 15 restate the counts and lengths of the fourth build
+       of run r24.
+     - 13, 15
+     - scan shift simulation of the next routed slice
+     - planned

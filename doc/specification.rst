@@ -59,7 +59,7 @@ units are listed in the table below.
    fill buffer           4 entries of 512 data bits, poison and miss ID                          3.3
    miss table            16 entries (LOOKUP, WAIT, READ_MISS, WRITE_MISS) and 8 miss IDs         5.6
    issue                 pass selection and the issue register at the spine centre               3.2
-   down data             fill SEC-DED encoder and one 576-bit data register for all banks        7
+   down data             fill SEC-DED encoder and a 576-bit data register for each bank half     7
    return                OR of the eight bank responses and the return register                  4
    credit counters       ``rdat_``, ``miss_`` and ``wb_`` counters, initial credit pulses        3.3
    ECC counters          CE and UE counters and the error log, in ``clk``                        7
@@ -267,7 +267,8 @@ at which the data is captured at the port.
 
 The loop is 12 cycles, so 12 slots and 12 credits sustain one write per cycle.
 The slot is chosen at edge 0, as the lowest slot that is free after that
-edge, and the choice is registered as the enable of the slot's clock gate,
+edge, from the ``wdat_`` valid and the port's accept, and the choice is
+registered as the enable of the slot's clock gate,
 because the slot's leaf gates stand along the whole spine. Decoded after the
 port register, the enable missed its gating check by 303.3 ps at global route
 (run r24). A slot is released only when its write is complete, which is when its hit is
@@ -331,8 +332,12 @@ the tightest stage. In 801 ps it carries the 16-way compare of 30-bit tag slots,
 the pending table compare, the victim choice over 16 estimates, the aging
 decrement and the bypass of the way state word. The 16-way compare sits beside
 the tag macros for this reason. The longest spine wire is 483 um (section 11.3)
-and falls in edges 3, 5 (the down data) and 9, which have no macro in their
-path. Of each bank port path the spine takes 600 ps and the bank keeps the
+and falls in edges 3 and 9, which have no macro in their path. The down data
+reaches the banks of its half at edge 5 over at most about 200 um. In the top,
+the path that ends at edge 4 reads a write-data slot or the fill encoder
+through the slot mux into the register of the pass's half. It has the whole
+1,041 ps, and a slot at one end of the spine stands up to about 850 um from
+the other half's register. Of each bank port path the spine takes 600 ps and the bank keeps the
 rest, which is the budget that the bank's own constraints state. If a stage cannot
 close, the first reserve is a queue bypass that merges edges 1 and 2 when the
 ingress queue is empty, which frees one edge for a spine register.
@@ -577,7 +582,7 @@ Line data is protected by SEC-DED (72,64) per 64-bit word, with the code and
 the decode outcomes of *Grenadine LLC slice: interface*, section 3.6. Write data
 arrives with its check bits and is stored as given, so a wrong check byte is
 reported when the line is read. Fill data is encoded once in the top, ahead of
-the down-data register, and a poisoned fill has ``POISON_CHECK`` (``8'h03``)
+the two down-data registers, and a poisoned fill has ``POISON_CHECK`` (``8'h03``)
 XORed into every check byte. The down bus therefore carries a 576-bit codeword
 for writes and fills alike.
 
@@ -1005,10 +1010,14 @@ each other from west to east, the port section between the middle columns,
 and within a section the registers run in bands 10 um tall, east and west in
 turn. The list is then cut into the chains' shares, the westmost share going
 to chain 7, which opens with the ``hclk`` registers. A shift path therefore
-leaves its section only where a share or a section ends.
+leaves its section only where a share or a section ends. All scan pins stand on
+the west edge, and each chain enters bank 0 at the west end, so a chain whose
+share lies far along the spine takes a register of the westmost section as its
+head, next to its ``scan_in`` pin, and one as its tail, next to bank 0's pin.
+The long hops then run between registers, which have the whole cycle.
 
-The chain lengths of the placed design are given in the table below. A full
-load takes 5,141 shift cycles (51.4 us). ASAP7 scan flops have only an
+The chain lengths of the placed design of run r24 (its fourth build) are given
+in the table below. A full load takes 5,741 shift cycles (57.4 us). ASAP7 scan flops have only an
 inverted output, so a chain inverts at each flop, and the shift simulation
 expects that. The ``hclk`` flops form their own segment at the start of top
 segment 7, with a lockup latch where the chain changes clock. The latch is
@@ -1020,8 +1029,10 @@ first stage of a synchronizer.
    ========== ============= ================= ==============
    Chains     Top segment   Each bank chain   Total
    ========== ============= ================= ==============
-   0 to 4     1,589         444               5,141
-   5 to 7     1,588         443               5,132
+   0          2,172         444               5,724
+   1 to 4     2,189         444               5,741
+   5, 6       2,188         443               5,732
+   7          2,189         443               5,733
    ========== ============= ================= ==============
 
 The scan shift simulation holds ``scan_en`` and ``test_mode`` high and both
@@ -1213,8 +1224,8 @@ clock tree and hold repair. The final counts are restated in the runs table.
    Item                         Budget                 Note
    ============================ ====================== ============================================
    cells per bank               23,885 synthesized     27,684 placed, plan 24,000, ceiling 48,000
-   cells in the top             64,952 synthesized     16,905 flops, plan 18,000, ceiling 104,000
-   unique cells                 about 88,800           23,885 + 64,952
+   cells in the top             66,628 synthesized     17,495 flops, plan 18,000, ceiling 104,000
+   unique cells                 about 90,500           23,885 + 66,628
    cells placed in the slice    about 286,000          8 x 27,684 + the top, plan about 210,000
    SRAM macros                  200                    25 per bank
    ``SAMPLER_ENTRIES``          20                     range 16 to 48, from the trial synthesis
