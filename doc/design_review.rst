@@ -1113,12 +1113,16 @@ The findings are listed in the table below.
        to about 900 um to the slot's leaf gates, the wire that missed its
        gating check by 303.3 ps.
      - serious
-     - Section 3.3 states the choice as built. The gating checks of the slot
-       leaf gates are read at global route, with the choice flops' distance
-       to the gates; if they miss, the flops are duplicated by spine section.
+     - The choice register no longer takes the ``wdat_`` valid: it holds the
+       lowest free slot, and the port register's valid is added after the
+       edge (section 3.3). The gating checks of the slot leaf gates are read
+       at global route; if they miss, the choice flops are duplicated by
+       spine section.
      - 3.3
-     - global route of the third and fourth builds of run r24: worst gating
-       check of every write-data slot's leaf gates
+     - global route of the next build: worst gating check of every
+       write-data slot's leaf gates (the third and fourth builds of run r24
+       still took the valid ahead of the register, and missed setup by up
+       to 112.5 ps at the tree stage on that input path)
      - open
    * - DR-89
      - The top's flop and cell counts and the scan chain lengths predate both

@@ -266,12 +266,13 @@ at which the data is captured at the port.
    ====== =====================================================================
 
 The loop is 12 cycles, so 12 slots and 12 credits sustain one write per cycle.
-The slot is chosen at edge 0, as the lowest slot that is free after that
-edge, from the ``wdat_`` valid and the port's accept, and the choice is
-registered as the enable of the slot's clock gate,
-because the slot's leaf gates stand along the whole spine. Decoded after the
-port register, the enable missed its gating check by 303.3 ps at global route
-(run r24). A slot is released only when its write is complete, which is when its hit is
+The lowest slot that is free after edge 0 is chosen before that edge and
+registered, and the enable of the slot's clock gate is that register and the
+port register's valid, because the slot's leaf gates stand along the whole
+spine. Decoded after the port register, the enable missed its gating check by
+303.3 ps at global route, and with the ``wdat_`` valid ahead of the choice
+register the input path missed setup by 112.5 ps at the tree stage (both run
+r24). A slot is released only when its write is complete, which is when its hit is
 in the return register or when its INSTALL reads the slot into the down-data
 register at edge 4. A LOOKUP of a write, new or replayed, also reads the slot
 at edge 4, but a miss or pending answer keeps the slot, because the INSTALL or

@@ -65,7 +65,8 @@ module llc_write_buffer (
   logic [WDAT_SLOTS-1:0] release_mask;
 
   logic [WDAT_SLOTS-1:0] used_next;
-  logic [WDAT_SLOTS-1:0] alloc_next;
+  logic [WDAT_SLOTS-1:0] free_next;
+  logic [WDAT_SLOTS-1:0] first_free;
 
   // The lowest free slot takes the transfer in the port register.
   always_comb begin
@@ -84,30 +85,32 @@ module llc_write_buffer (
 
   // Slot write enables
   // Each slot's clock gate is split into leaf gates along the spine, so
-  // its enable is a register: the choice of slot is made a cycle ahead,
-  // from the transfer that the port register takes and the slots in use
-  // after this edge, and is the same choice as the lowest free slot of
-  // the port register's cycle. Decoded after the port register, the enable
-  // missed its gating check by 303.3 ps at global route (run r24).
+  // the lowest free slot is chosen a cycle ahead, from the slots in use
+  // after this edge, and registered. Only the port register's valid is
+  // added after the edge. Decoded after the port register, the enable
+  // missed its gating check by 303.3 ps at global route (run r24), and with
+  // the port's valid ahead of the register the input path missed setup by
+  // 112.5 ps at the tree stage.
   always_comb begin
-    alloc_next = '0;
+    free_next = '0;
     for (int s = WDAT_SLOTS - 1; s >= 0; s--) begin
       if (!used_next[s]) begin
-        alloc_next = WDAT_SLOTS'(1) << s;
+        free_next = WDAT_SLOTS'(1) << s;
       end
     end
-    alloc_next = alloc_next & {WDAT_SLOTS{wdat_valid & accept}};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      used  <= '0;
-      alloc <= '0;
+      used       <= '0;
+      first_free <= WDAT_SLOTS'(1);
     end else begin
-      used  <= used_next;
-      alloc <= alloc_next;
+      used       <= used_next;
+      first_free <= free_next;
     end
   end
+
+  assign alloc = first_free & {WDAT_SLOTS{port_valid}};
 
   logic [WDAT_SLOTS-1:0]        slot_clk;
   logic [WDAT_SLOTS-1:0][575:0] slot_data;
