@@ -116,7 +116,10 @@ SLICE_GROUTE_HOLD      := 0
 # Share of nets by slack routed resistance-aware at global route (percent).
 # At 20% the router timed the design again in each congestion pass: run
 # r13's first try took 43 minutes to its seventh pass and was stopped.
-SLICE_GROUTE_CRITICAL  := 0
+# At 5% on the second build of run r24 the route took 53 minutes instead of
+# 14, and setup on the router's parasitics went from -303.3 to -151.3 ps
+# (TNS -251.3 to -29.2 ns) and hold from -44.5 to -6.2 ps.
+SLICE_GROUTE_CRITICAL  := 5
 
 SLICE_THREADS := 6
 # Detailed route alone takes fourteen of the machine's fifteen cores. Each
