@@ -40,6 +40,7 @@ parasitics are placement estimates.
    r21   llc_slice clock tree       -86.8     -3212   +9.2     n/a        n/a    1,139.50 x 583.16 um r21_slice_rebuild.rst
    r22   trial     detailed route   n/a       n/a     n/a      0          22     400 x 400 um         r22_trunk_trial.rst
    r23   llc_bank  GDS, sign-off    +10.4     0       +8.6     0          0      272.376 x 230.58 um  r23_bank_eco_route.rst
+   r24   llc_slice global route     -151.3    -29217  -6.2     0          n/a    1,139.50 x 583.16 um r24_slice_groute.rst
    ===== ========= ================ ========= ======= ======== ========== ====== ==================== =====================================
 
 Hold before the clock tree is not judged. The bank's overflow comes from a
@@ -77,4 +78,7 @@ FF), in its second build against the bank of r23. Its first build, against
 r20, read -604.9 ps after the stage's design repair and was stopped in its
 timing repair. The trial of r22 is a 400 by 400 um die with five clock
 repeaters; its DRC figure is the kit deck's count. The bank of r23 is r20
-after the ECO route stage, timed by its whole sign-off, which passes.
+after the ECO route stage, timed by its whole sign-off, which passes. The
+slice of r24 is timed at global route on the router's parasitics (setup at
+SS, hold at FF, TNS in ps); its row gives the second build's tree routed
+with the worst 5% of nets resistance-aware, the best of its five routes.

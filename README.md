@@ -19,12 +19,17 @@ the ECO-routed bank of run r23 gives SIGNOFF PASS (28 checks, setup
 62,804.5 um2). The slice `llc_slice` is open. Its last whole sign-off is
 that of run r18, and it stays open on slack, electrical, clocks, static
 drop (listed as a fault of the command) and lvs (likewise). Run r21
-rebuilt the slice against the new bank with the registered issue logic and
-placed it at -3.5 ps with ideal clocks (from -287.8 ps). At its tree stage
-the enables of the write-data slot gates had been buffered as long chains
-(-604.9 ps after the design repair). With a buffer per section on each
-enable the second build ends its tree stage at -86.8 ps (setup, SS) and
-+9.2 ps (hold, FF) on placement estimates. Each open item stands in
+rebuilt the slice against the new bank and ended its tree stage at
+-86.8 ps on placement estimates. Run r24 took the slice to global route:
+without overflow once the north margin kept its capacity, but on the
+router's parasitics setup missed by -303.3 ps (2,852 endpoints) and hold by
+-44.5 ps. Routing the worst 5% of nets resistance-aware took that to
+-151.3 ps and -6.2 ps, and is now the flow's setting. Two RTL changes
+follow from the misses (the write-data slot choice registered, one
+down-data register for each half of the banks), each with the bench
+figures and mutant draw unchanged; the builds with them and with a
+higher wire estimate read worse at global route, for a reason not yet
+found. No slice of r24 was routed in detail. Each open item stands in
 `signoff/pending` with its figure and run.
 
 ## RTL freeze
@@ -50,7 +55,7 @@ Each figure names the run record in `runs/` that produced it.
 | Mesh clock, bank | 1.0714 ns at SS, 0.63 V, 100 C | SIGNOFF PASS: setup +10.4 ps at SS, hold +8.6 ps at FF, routed and extracted | r23 |
 | Routing and rule decks, bank | no marker | 0 router markers, drc and lvs pass | r23 |
 | Routing and rule decks, slice | no marker | 0 router markers after seven passes; sign-off's routing and drc rule items pass, lvs passes but for n-wells inside the banks that the command reads untapped (listed as its fault; own check: 0 of 16,989 untapped) | r16, r18 |
-| Mesh clock, top | same | whole sign-off of r18: setup -282.1 ps at SS, hold -29.7 ps at FF; r21: -3.5 ps placed with ideal clocks, -86.8 ps after the tree stage, hold +9.2 ps at FF, on estimates (open) | r18, r21 |
+| Mesh clock, top | same | whole sign-off of r18: setup -282.1 ps at SS, hold -29.7 ps at FF; r24 global route: -151.3 ps setup, -6.2 ps hold on the router's parasitics (open) | r18, r24 |
 | Cells per bank | about 24,000 | 23,885 at synthesis, 30,878 routed | r20 |
 | Cells in the top | about 18,000, ceiling 104,000 | 64,952 at synthesis | r21 |
 | SRAM macros | 200 | 200 | r21 |
