@@ -1090,8 +1090,12 @@ The findings are listed in the table below.
      - minor
      - Section 2.1 and section 7 give one register for each half of the banks.
      - 2.1, 7
-     - testbench runs, all passing on the split (run r24); a copy with bank 2
-       in the west half fails the replace run with wrong read data
+     - testbench run collisions (write hits at one a cycle to the banks in the
+       order 2, 1, 5, 6, 3, 0, 4, 7 and then to each half alone, a FILL
+       between write hits to the other half, a FILL in bank 2 and an INSTALL
+       in bank 1 on consecutive passes, every line read back). With bank 2
+       put in the west half every run fails, and the collisions run reads
+       wrong data back from the first bank 2 line of its write stream.
      - fixed
    * - DR-87
      - The split moves up to 284 um of the down bus into the top's path that
@@ -1119,10 +1123,17 @@ The findings are listed in the table below.
        at global route; if they miss, the choice flops are duplicated by
        spine section.
      - 3.3
-     - global route of the next build: worst gating check of every
-       write-data slot's leaf gates (the third and fourth builds of run r24
-       still took the valid ahead of the register, and missed setup by up
-       to 112.5 ps at the tree stage on that input path)
+     - testbench run credits (twelve writes on the initial ``wdat_``
+       credits, writes with pauses, the last transfer at the edge that frees
+       a WRITE_ACK's slot, a ``rst_n`` pulse after a transfer, every line
+       read back). With the choice taken from the slots in use before the
+       edge, the credits run fails in its first burst on the write buffer's
+       slot assertion, and with assertions off on a read-back that returns
+       another write's data. Global route of the next build gives the worst
+       gating check of every write-data slot's leaf gates (the third and
+       fourth builds of run r24 still took the valid ahead of the register,
+       and missed setup by up to 112.5 ps at the tree stage on that input
+       path).
      - open
    * - DR-89
      - The top's flop and cell counts and the scan chain lengths predate both

@@ -1075,7 +1075,10 @@ runs are listed in the table below. Their results are kept in the runs records.
                   the share of misses replayed for want of an ID with one read in
                   eight missing (``FIGURE replayed_misses_pct``)
    random         random mixed traffic with misses, checked by the scoreboard
-   collisions     same-line and same-set cases of the interface, section 7, the
+   collisions     write hits at one a cycle alternating the two halves of the banks,
+                  a FILL between write hits to the other half and a FILL and an
+                  INSTALL on consecutive passes, each line read back (section 2.1),
+                  same-line and same-set cases of the interface, section 7, the
                   overtaken pending lookup of section 5.5, and accepted-request rates
                   with a hot line at 100% and 25% and with 10% misses, victim chains
                   with every fill held that fill each bank's pending table, then a
@@ -1092,7 +1095,10 @@ runs are listed in the table below. Their results are kept in the runs records.
                   (section 5.4)
    ecc            single and double errors on ``wdat_``, poisoned fills, eviction poison,
                   tag parity errors in a clean and a dirty way (``+tag_upset``)
-   credits        starvation of every output channel, then read and write hits at one
+   credits        write-data slot choice after a burst on the initial ``wdat_``
+                  credits, after pauses, at the edge that frees a WRITE_ACK's slot
+                  and after a ``rst_n`` pulse, each line read back (section 3.3),
+                  starvation of every output channel, then read and write hits at one
                   per cycle on twelve ``rdat_`` credits returned one edge late
    ahb            registers, error responses, counter reads under a stuck-bit workload,
                   UE_COUNT after 16,400 uncorrectable reads (carry into bit 14)

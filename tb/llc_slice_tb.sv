@@ -236,6 +236,10 @@ module llc_slice_tb;
     return write_code(line, encode_line(line_data(value)), gap);
   endfunction
 
+  function automatic int write_random(line_t line, int gap = 0);
+    return write_code(line, encode_line(random_data()), gap);
+  endfunction
+
   // Data bit b of word w, and check bit b of word w
   function automatic int data_bit(int word, int position);
     return 64 * word + position;
@@ -1879,8 +1883,179 @@ module llc_slice_tb;
     end
   endtask
 
+  // Each half of the banks has its own down-data register, which loads
+  // only for a pass to a bank of that half. The bank ports cannot be seen
+  // from the slice's, so every pass with data goes to a line of its own
+  // and the line is read back: a bank that captured the other half's
+  // register, or a stale one, returns the wrong line. Passes answer at a
+  // fixed distance from their issue, so the rdat_ transfers give the
+  // order in which the passes reached the registers.
+  localparam int HALF_ORDER [16] = '{2, 1, 5, 6, 3, 0, 4, 7, 0, 1, 6, 7, 2, 3, 4, 5};
+
+  function automatic bit answered_at(int tickets [$], int cycle);
+    foreach (tickets[i]) begin
+      if (result(tickets[i]).response_cycle == cycle) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Sixteen resident lines in each bank, line 16 * bank + index. Write
+  // hits at one a cycle go in the bank order 2, 1, 5, 6, 3, 0, 4, 7 for
+  // 64 writes, then 32 to the west half and 32 to the east half.
+  task automatic down_data_stream(output line_t lines [$]);
+    int    tickets [$];
+    int    bank;
+    int    index;
+    string label;
+
+    label = "down data: write hits alternating the halves";
+    for (int i = 0; i < 128; i++) begin
+      lines.push_back(make_line(i / 16, 32 + i % 16, 20000 + i));
+    end
+    foreach (lines[i]) begin
+      void'(read_line(lines[i]));
+    end
+    settle(1500, label);
+
+    for (int i = 0; i < 128; i++) begin
+      if (i < 64) begin
+        bank = HALF_ORDER[i % 8];
+        index = i / 8;
+      end else begin
+        bank = HALF_ORDER[8 + 4 * ((i - 64) / 32) + i % 4];
+        index = 8 + (i % 32) / 4;
+      end
+      tickets.push_back(write_random(lines[16 * bank + index]));
+    end
+    wait_idle(600, label);
+    foreach (tickets[i]) begin
+      if (result(tickets[i]).accept_cycle != result(tickets[0]).accept_cycle + i ||
+          result(tickets[i]).response_cycle != result(tickets[0]).response_cycle + i) begin
+        fail($sformatf("%s: write %0d was not sent and answered in the cycle after the one before", label, i));
+      end
+    end
+
+    foreach (lines[i]) begin
+      void'(read_line(lines[i]));
+    end
+    settle(600, label);
+  endtask
+
+  // A poisoned fill in bank 4 is released during a stream of write hits
+  // to banks 0 and 7, so that the FILL is followed one and two cycles
+  // later by writes to the west half
+  task automatic down_data_fill_in_stream(line_t lines [$]);
+    line_t west [$];
+    line_t filled;
+    int    reader;
+    int    tickets [$];
+    int    start;
+    int    miss_start;
+    int    answer;
+    string label;
+
+    label = "down data: fill between write hits to the other half";
+    for (int i = 0; i < 16; i++) begin
+      west.push_back(lines[i]);
+      west.push_back(lines[112 + i]);
+    end
+    filled = make_line(4, 60, 20200);
+    mesh.poison_line(filled);
+    miss_start = mesh.board.miss_log.size();
+    mesh.fill_hold = 1;
+    reader = read_line(filled);
+    wait_misses(miss_start + 1, 100, label);
+    tick(20);
+
+    start = mesh.board.accepted;
+    foreach (west[i]) begin
+      tickets.push_back(write_random(west[i]));
+    end
+    while (mesh.board.accepted < start + 8) begin
+      @(mesh.edge_done);
+    end
+    mesh.release_fill(filled);
+    wait_idle(400, label);
+    mesh.fill_hold = 0;
+    answer = result(reader).response_cycle;
+    if (!answered_at(tickets, answer - 1) || !answered_at(tickets, answer + 1) ||
+        !answered_at(tickets, answer + 2)) begin
+      fail($sformatf("%s: the FILL did not issue between write hits", label));
+    end
+
+    west.push_back(filled);
+    foreach (west[i]) begin
+      void'(read_line(west[i]));
+    end
+    settle(600, label);
+  endtask
+
+  // A read miss in bank 2 with its fill held, and a write miss in bank 1
+  // sent with its data. The fill arrives gap cycles after the write, so
+  // that over the sweep the FILL and the INSTALL meet on consecutive
+  // passes, which sets adjacent when the FILL goes first.
+  task automatic down_data_fill_install(int gap, output bit adjacent);
+    line_t fill_line;
+    line_t install_line;
+    int    reader;
+    int    writer;
+    int    fills;
+    int    miss_start;
+    string label;
+
+    label = $sformatf("down data: fill in bank 2 %0d cycles after a write miss in bank 1", gap);
+    fresh_cache(label);
+    fill_line = make_line(2, 61, 20300 + gap);
+    install_line = make_line(1, 61, 20300 + gap);
+    if (gap % 2 == 1) begin
+      mesh.poison_line(fill_line);
+    end
+    miss_start = mesh.board.miss_log.size();
+    mesh.fill_hold = 1;
+    reader = read_line(fill_line);
+    wait_misses(miss_start + 1, 100, label);
+    tick(20);
+
+    fills = mesh.board.fill_log.size();
+    writer = write_random(install_line);
+    tick(gap);
+    mesh.release_fill(fill_line);
+    wait_ticket(reader, 200, label);
+    wait_ticket(writer, 200, label);
+    mesh.fill_hold = 0;
+    if (mesh.board.fill_log[fills].cycle != result(writer).accept_cycle + gap) begin
+      fail($sformatf("%s: the fill was not sent at its planned cycle", label));
+    end
+    adjacent = result(writer).response_cycle == result(reader).response_cycle + 1;
+
+    void'(read_line(fill_line));
+    void'(read_line(install_line));
+    settle(400, label);
+  endtask
+
+  task automatic case_down_data();
+    line_t lines [$];
+    bit    adjacent;
+    int    count;
+
+    down_data_stream(lines);
+    down_data_fill_in_stream(lines);
+    count = 0;
+    for (int gap = 0; gap <= 24; gap++) begin
+      down_data_fill_install(gap, adjacent);
+      count += int'(adjacent);
+    end
+    note($sformatf("down data: FILL to bank 2 and INSTALL to bank 1 on consecutive passes in %0d of 25 runs", count));
+    if (count == 0) begin
+      fail("down data: no fill delay put the FILL and the INSTALL on consecutive passes");
+    end
+    fresh_cache("down data");
+  endtask
+
   task automatic test_collisions();
-    watchdog_cycles = 64000;
+    watchdog_cycles = 72000;
     mesh.set_credits(RDAT, 16, 1, 1);
     mesh.set_credits(MISS, 4, 1, 4);
     mesh.set_credits(WB, 2, 1, 1);
@@ -1890,6 +2065,8 @@ module llc_slice_tb;
     mesh.wb_max = 20;
     power_on();
 
+    case_down_data();
+    note("down data by bank half, writes and fills on consecutive passes: passed");
     case_dr1();
     case_dr2();
     case_dr3(2, 3, 3000, 1, 0);
@@ -2260,6 +2437,205 @@ module llc_slice_tb;
   // credits
   // ------------------------------------------------------------------
 
+  // The write-data slot is chosen at the edge that captures the transfer,
+  // as the lowest slot free after that edge, so the choice must leave out
+  // the slot chosen an edge earlier and take one released at that edge.
+  // Each case starts from a mesh reset and reads back every line written,
+  // so a transfer that went to a slot other than its own returns another
+  // write's data.
+
+  // Twelve write hits with their data in consecutive cycles on the
+  // initial wdat_ credits
+  task automatic slot_burst(int tag_base, string label);
+    line_t lines [$];
+    int    tickets [$];
+
+    for (int i = 0; i < 12; i++) begin
+      lines.push_back(make_line(i % 8, 40 + i / 8, tag_base + i));
+    end
+    foreach (lines[i]) begin
+      void'(read_line(lines[i]));
+    end
+    settle(400, label);
+
+    foreach (lines[i]) begin
+      tickets.push_back(write_random(lines[i]));
+    end
+    wait_idle(200, label);
+    foreach (tickets[i]) begin
+      if (result(tickets[i]).accept_cycle != result(tickets[0]).accept_cycle + i) begin
+        fail($sformatf("%s: the twelve writes were not sent in consecutive cycles", label));
+      end
+    end
+
+    foreach (lines[i]) begin
+      void'(read_line(lines[i]));
+    end
+    settle(400, label);
+  endtask
+
+  // Write hits at one a cycle, paused for 1, 2 and 3 cycles in turn after
+  // every fifth, so that the free slots are scattered when a slot is chosen
+  task automatic slot_pauses();
+    line_t lines [$];
+    int    tickets [$];
+    int    pause [$];
+    string label;
+
+    label = "slot choice: writes with pauses";
+    fresh_cache(label);
+    for (int i = 0; i < 40; i++) begin
+      lines.push_back(make_line(i % 8, 42 + i / 8, 1100 + i));
+      pause.push_back((i > 0 && i % 5 == 0) ? (i / 5 - 1) % 3 + 1 : 0);
+    end
+    foreach (lines[i]) begin
+      void'(read_line(lines[i]));
+    end
+    settle(600, label);
+
+    foreach (lines[i]) begin
+      tickets.push_back(write_random(lines[i], pause[i]));
+    end
+    wait_idle(300, label);
+    foreach (tickets[i]) begin
+      if (i > 0 && result(tickets[i]).accept_cycle != result(tickets[i - 1]).accept_cycle + 1 + pause[i]) begin
+        fail($sformatf("%s: write %0d not sent at its planned cycle", label, i));
+      end
+    end
+
+    foreach (lines[i]) begin
+      void'(read_line(lines[i]));
+    end
+    settle(600, label);
+  endtask
+
+  // Eleven slots held: eight read misses take every miss ID with their
+  // fills held, eight write misses are answered pending and keep their
+  // slots, and three write hits wait in the ingress queue behind the full
+  // miss table. One fill lets the queued writes issue and free their
+  // slots, and the last transfer is captured gap cycles after that fill.
+  // Over the sweep it meets the edge at which a WRITE_ACK enters the rdat_
+  // output register and its slot is released, where the choice must take
+  // the released slot, and met is set in that run.
+  task automatic slot_freed_at_choice(int gap, output bit met);
+    line_t resident [$];
+    line_t held [$];
+    line_t written [$];
+    int    tickets [$];
+    int    last;
+    int    base;
+    int    fills;
+    int    miss_start;
+    string label;
+
+    label = $sformatf("slot choice: last transfer %0d cycles after a fill", gap);
+    fresh_cache(label);
+    base = 1200 + 32 * gap;
+    for (int i = 0; i < 4; i++) begin
+      resident.push_back(make_line(i, 45, base + i));
+    end
+    for (int i = 0; i < 8; i++) begin
+      held.push_back(make_line(i, 46, base + 8 + i));
+      written.push_back(make_line(i, 47, base + 16 + i));
+    end
+    for (int i = 0; i < 3; i++) begin
+      written.push_back(resident[i]);
+    end
+    foreach (resident[i]) begin
+      void'(read_line(resident[i]));
+    end
+    settle(400, label);
+
+    miss_start = mesh.board.miss_log.size();
+    mesh.fill_hold = 1;
+    foreach (held[i]) begin
+      void'(read_line(held[i]));
+    end
+    wait_misses(miss_start + 8, 200, label);
+    tick(20);
+    foreach (written[i]) begin
+      tickets.push_back(write_random(written[i]));
+    end
+    tick(60);
+    if (mesh.wdat_credits != 1 || mesh.board.miss_log.size() != miss_start + 8) begin
+      fail($sformatf("%s: %0d wdat_ credits left and %0d miss_ transfers with eleven writes waiting, expected 1 and 8",
+                     label, mesh.wdat_credits, mesh.board.miss_log.size() - miss_start));
+    end
+    foreach (tickets[i]) begin
+      if (mesh.finished(tickets[i])) begin
+        fail($sformatf("%s: a write was answered while every miss ID was held", label));
+      end
+    end
+
+    fills = mesh.board.fill_log.size();
+    mesh.release_fill(held[0]);
+    tick(gap);
+    last = write_random(resident[3]);
+    tick(40);
+    release_all_fills();
+    wait_idle(800, label);
+    mesh.fill_hold = 0;
+    if (result(last).accept_cycle != mesh.board.fill_log[fills].cycle + gap) begin
+      fail($sformatf("%s: the last write was not sent at its planned cycle", label));
+    end
+    met = answered_at(tickets, result(last).accept_cycle);
+
+    written.push_back(resident[3]);
+    foreach (written[i]) begin
+      void'(read_line(written[i]));
+    end
+    settle(600, label);
+  endtask
+
+  // A one-cycle rst_n pulse sampled at the edge after a wdat_ transfer is
+  // captured, before its slot is written, then twelve writes on the
+  // initial credits that follow
+  task automatic slot_reset_pulse();
+    line_t line;
+    int    ticket;
+    string label;
+
+    label = "slot choice: rst_n pulse after a transfer";
+    fresh_cache(label);
+    line = make_line(3, 44, 1180);
+    ticket = write_random(line);
+    tick(2);
+    if (result(ticket).accept_cycle != mesh.cycle) begin
+      fail($sformatf("%s: the write was not sent at its planned cycle", label));
+    end
+    #(period_ns * 0.61);
+    rst_n = 0;
+    #(period_ns);
+    rst_n = 1;
+    wait_ready(label);
+    if (!mesh.finished(ticket)) begin
+      fail($sformatf("%s: the write in flight at the reset is still open", label));
+    end
+    slot_burst(1140, label);
+    void'(read_line(line));
+    settle(400, label);
+  endtask
+
+  task automatic case_slot_choice();
+    bit met;
+    int count;
+
+    fresh_cache("slot choice: burst");
+    slot_burst(1000, "slot choice: burst on the initial credits");
+    slot_pauses();
+    count = 0;
+    for (int gap = 0; gap <= 30; gap++) begin
+      slot_freed_at_choice(gap, met);
+      count += int'(met);
+    end
+    note($sformatf("slot choice: last transfer captured at the edge that frees a WRITE_ACK's slot in %0d of 31 runs", count));
+    if (count == 0) begin
+      fail("slot choice: no fill delay put the last transfer at the edge of a WRITE_ACK");
+    end
+    slot_reset_pulse();
+    fresh_cache("slot choice");
+  endtask
+
   task automatic test_credits();
     line_t warm [$];
     int    tickets [$];
@@ -2269,7 +2645,7 @@ module llc_slice_tb;
     int    open;
     line_t stuck [$];
 
-    watchdog_cycles = 20000;
+    watchdog_cycles = 28000;
     mesh.set_credits(RDAT, 31, 1, 1);
     mesh.set_credits(MISS, 4, 1, 3);
     mesh.set_credits(WB, 2, 1, 1);
@@ -2279,6 +2655,8 @@ module llc_slice_tb;
     mesh.wb_max = 4;
     power_on();
 
+    case_slot_choice();
+    note("credits: write-data slot choice after bursts, pauses, a freed slot and a reset pulse passed");
     for (int bank = 0; bank < 8; bank++) begin
       for (int i = 0; i < 2; i++) begin
         warm.push_back(make_line(bank, 20 + i, 300 + 2 * bank + i));
