@@ -79,6 +79,11 @@ SLICE_REGIONS :=
 SLICE_REPAIR_DONT_USE := $(SLICE_DONT_USE) *_ASAP7_75t_SL
 # registers with this many loads or more move to the middle of their loads
 SLICE_FANOUT_MOVE     := 100
+# nets with that many loads get a tree by place, this many loads a buffer
+SLICE_FANOUT_GROUP    := 16
+SLICE_FANOUT_BUFFER   := BUFx6f_ASAP7_75t_L
+# registers placed halfway between their input and their loads
+SLICE_BALANCE_MODULES := u_down_data_west u_down_data_east
 
 # clock trunk estimate
 SLICE_TRUNK_BUFFER    := BUFx16f_ASAP7_75t_SL
@@ -139,7 +144,7 @@ export PLATFORM_DIR SLICE_SDC SLICE_LIBS SLICE_CELL_LEFS SLICE_THREADS
 export SLICE_CHANNEL SLICE_SPINE SLICE_EDGE_X SLICE_EDGE_Y SLICE_HALO
 export SLICE_STRAP_PITCH SLICE_M7_PITCH SLICE_M7_WIDTH SLICE_M7_PAIR SLICE_BANK_M7_PAIR SLICE_M8_PITCH SLICE_BUMP_PITCH SLICE_BUMP_PAD
 export SLICE_PIN_STEP
-export SLICE_DENSITY SLICE_FANOUT_MOVE SLICE_TRUNK_BUFFER SLICE_TRUNK_PITCH SLICE_TRUNK_WIDTH SLICE_TRUNK_PIN_LIMIT
+export SLICE_DENSITY SLICE_FANOUT_MOVE SLICE_FANOUT_GROUP SLICE_FANOUT_BUFFER SLICE_BALANCE_MODULES SLICE_TRUNK_BUFFER SLICE_TRUNK_PITCH SLICE_TRUNK_WIDTH SLICE_TRUNK_PIN_LIMIT
 export SLICE_BANK_INSERTION SLICE_LAYER_ADJUSTMENT SLICE_M6_ADJUSTMENT SLICE_NORTH_ADJUSTMENT SLICE_GROUTE_REPAIR SLICE_GROUTE_SETUP SLICE_GROUTE_HOLD SLICE_GROUTE_CRITICAL
 export SLICE_FAST_LIBS SLICE_TYPICAL_LIBS
 export SLICE_FLOW := flow
@@ -233,7 +238,7 @@ $(SLICE_DIR)/2_5_taps.odb: $(SLICE_STAMPS)/taps.sha
 
 # Response merge by spine half, channel guides, spine regions and global
 # placement
-$(eval $(call slice_stamp,gplace,flow/slice_merge.py flow/slice_guides.py flow/slice_regions.py flow/slice_gplace.tcl $(SLICE_COMMON) $(SLICE_DIR)/2_5_taps.odb,$(SLICE_DENSITY) $(SLICE_FANOUT_MOVE) $(SLICE_REPAIR_DONT_USE) $(SLICE_REGIONS)))
+$(eval $(call slice_stamp,gplace,flow/slice_merge.py flow/slice_guides.py flow/slice_regions.py flow/slice_gplace.tcl $(SLICE_COMMON) $(SLICE_DIR)/2_5_taps.odb,$(SLICE_DENSITY) $(SLICE_FANOUT_MOVE) $(SLICE_FANOUT_GROUP) $(SLICE_FANOUT_BUFFER) $(SLICE_BALANCE_MODULES) $(SLICE_REPAIR_DONT_USE) $(SLICE_REGIONS)))
 $(SLICE_DIR)/3_1_gplace.odb: $(SLICE_STAMPS)/gplace.sha
 	$(call slice_run,3_1_gplace,$(SLICE_PYTHON) flow/slice_merge.py \
 	  $(SLICE_DIR)/2_5_taps.odb $(SLICE_DIR)/3_1_merge.tmp.odb && \

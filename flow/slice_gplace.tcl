@@ -136,6 +136,156 @@ foreach cell [all_registers -cells] {
 }
 puts "fan-out move: $moved registers with $fanout_limit loads or more"
 
+# Registers between the spine and one bank half
+# A register that feeds only the banks of one half is drawn by the placer
+# toward its one input, which it shares with its twin of the other half.
+# In run r24 (fifth build) u_down_data_east stood at x = 408 um with the
+# shared mux, 580 um from bank 4, and its wires to the east banks missed
+# setup by 120.3 ps at global route. Each register named by
+# SLICE_BALANCE_MODULES therefore loses its output buffers and moves to the
+# middle between its input's driver and its loads.
+proc input_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      while {1} {
+        set driver NULL
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+          return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  return NULL
+}
+set balanced 0
+foreach prefix $::env(SLICE_BALANCE_MODULES) {
+  foreach inst [$block getInsts] {
+    if {![string match "${prefix}.*" [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set net [output_net $inst]
+    set driver [input_driver $inst]
+    if {$net eq "NULL" || $driver eq "NULL"} continue
+    lassign [loads_through_buffers $net] buffers loads
+    if {![llength $loads]} continue
+    set x 0
+    set y 0
+    foreach load $loads {
+      set box [[$load getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set box [$driver getBBox]
+    set x [expr {($x / [llength $loads] + ([$box xMin] + [$box xMax]) / 2) / 2}]
+    set y [expr {($y / [llength $loads] + ([$box yMin] + [$box yMax]) / 2) / 2}]
+    if {[llength $buffers]} {
+      remove_buffers {*}[lmap buffer $buffers {get_cells [string map {[ \\[ ] \\]} [$buffer getName]]}]
+    }
+    $inst setLocation $x $y
+    incr balanced
+  }
+}
+puts "balance move: $balanced registers"
+
+# Fan-out trees
+# Repair buffers a net from its loads upward, so on a net with hundreds of
+# loads along the spine it strings its buffers in series. In run r24 (fifth
+# build) the fill entry select u_issue.context_stage[3][5] (2,305 loads)
+# reached the west down-data register through 27 buffers in a row, 880 ps
+# at global route. A net with SLICE_FANOUT_MOVE loads or more, found
+# through buffers, therefore first gets a tree by place: its loads are
+# halved along the longer side of their box until each group holds at most
+# SLICE_FANOUT_GROUP, each group gets a buffer at its centre, and so on up
+# to the driver. Clock gates, ports and buffers are left to later stages.
+# The database keeps the netlist's escapes in instance names, and the
+# timer's names have none, so they are taken out and the brackets escaped
+# for the pattern.
+proc sta_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
+  if {[llength $pin] != 1} {
+    error "fan-out tree: no single pin $name"
+  }
+  return $pin
+}
+proc centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc split_by_place {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lmap iterm $iterms { list [lindex [centre $iterm] $axis] $iterm }]
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 $half-1] $size] \
+                 [split_by_place [lrange $sorted $half end] $size]]
+}
+set group_size $::env(SLICE_FANOUT_GROUP)
+set tree_master $::env(SLICE_FANOUT_BUFFER)
+set fanout_nets {}
+if {$group_size > 0} {
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[regexp {^(BUF|ICG|TAPCELL|TIE)} $master]} continue
+    set net [output_net $inst]
+    if {$net eq "NULL" || $net eq $enable_net || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+    lassign [loads_through_buffers $net] buffers loads
+    if {[llength $loads] < $fanout_limit} continue
+    lappend fanout_nets [list $inst $buffers $loads]
+  }
+}
+set tree_count 0
+foreach entry $fanout_nets {
+  lassign $entry inst buffers loads
+  if {[llength $buffers]} {
+    remove_buffers {*}[lmap buffer $buffers {get_cells [string map {[ \\[ ] \\]} [$buffer getName]]}]
+  }
+  set levels 0
+  set first $tree_count
+  while {[llength $loads] > $group_size} {
+    set next {}
+    foreach group [split_by_place $loads $group_size] {
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [centre $iterm] cx cy
+        incr x $cx
+        incr y $cy
+      }
+      set x [expr {$x / double([llength $group]) / $dbu}]
+      set y [expr {$y / double([llength $group]) / $dbu}]
+      insert_buffer -buffer_cell $tree_master -load_pins [lmap iterm $group { sta_pin $iterm }] \
+        -location [list $x $y] -buffer_name fanout_tree_$tree_count -net_name fanout_tree_net_$tree_count
+      set net [[lindex $group 0] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend next [[$iterm getInst] findITerm A]
+        }
+      }
+      incr tree_count
+    }
+    set loads $next
+    incr levels
+  }
+  puts [format "fan-out tree: %s, %d levels, %d buffers" [$inst getName] $levels [expr {$tree_count - $first}]]
+}
+puts "fan-out tree: [llength $fanout_nets] nets, $tree_count buffers"
+
 # Long spine nets
 estimate_parasitics -placement
 repair_design
