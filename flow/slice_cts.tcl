@@ -366,11 +366,14 @@ foreach net [concat $part_nets [list [[$block findBTerm hclk] getNet]]] {
 # the free branch. Buffers every 120 um on M5 keep the slew in bounds.
 # The builder puts the leaf gates on a tree of their own, clustered like
 # the registers. It finds no layout for its dummy loads with two corners
-# loaded (CTS-0118), so it goes without.
+# loaded (CTS-0118), so it goes without. The tree buffers are SLVT like
+# the trunk's: in LVT the latest top register stood at 680.9 ps against
+# the latest bank sink at 589.3 ps, in SLVT at 652.4 ps, and the tree
+# stage's setup went from -187.2 to -148.6 ps (run r25, sixth build).
 clock_tree_synthesis \
   -clk_nets [join $cts_nets " "] \
-  -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -distance_between_buffers 120 \
   -sink_clustering_enable \
   -sink_clustering_size 16 \
