@@ -1129,12 +1129,10 @@ The findings are listed in the table below.
        read back). With the choice taken from the slots in use before the
        edge, the credits run fails in its first burst on the write buffer's
        slot assertion, and with assertions off on a read-back that returns
-       another write's data. Global route of the next build gives the worst
-       gating check of every write-data slot's leaf gates (the third and
-       fourth builds of run r24 still took the valid ahead of the register,
-       and missed setup by up to 112.5 ps at the tree stage on that input
-       path).
-     - open
+       another write's data. At global route of the fifth build (run r25)
+       the 1,410 enables of the slot leaf gates meet setup by at least
+       32.2 ps and hold by at least 72.9 ps.
+     - fixed
    * - DR-89
      - The top's flop and cell counts and the scan chain lengths predate both
        changes (the full load grows from 5,141 to 5,741 shift cycles).

@@ -783,7 +783,9 @@ repeater that also drives the column's two bank pins, so that the top's
 sections and the banks share every trunk stage and track each other across
 corners. Each top sink joins the column nearest to it in x, and each
 column's sinks get a root buffer of their own (BUFx16f, as in the trunk)
-from which the tree builder builds them. The mesh port registers form a
+from which the tree builder builds them. The top's tree buffers are SLVT, as
+the trunk's are, which brought the latest top register from 680.9 to
+652.4 ps at the tree stage (run r25). The mesh port registers form a
 fifth section of their own, rooted at the trunk's repeater at the spine
 centre, so that one tree balances all of them against the port skew limit
 of 53.6 ps (5% of the period). A tree cell (a section root, a tree buffer or
@@ -958,6 +960,15 @@ and the centre region alone doubled the wire length and took the worst slack
 before repair from -1,205 to -1,905 ps. The mesh port cells stay below their
 pins, and the flow's scan stitch and the timing-driven placer keep the rest
 near the logic it serves.
+
+Three placements are made by the flow after global placement. A register
+with 100 loads or more moves to the middle of its loads. Every net with 100
+loads or more gets a buffer tree by place, with at most 16 loads on a
+buffer, before the resizer repairs the rest. The resizer alone strings such
+a net's buffers in series along the spine, and the fill entry select (2,305
+loads) reached the half registers through 27 buffers in a row, 880 ps at
+global route (run r24). The two down-data half registers stand halfway
+between their mux and the banks of their half.
 
 12 Power
 ========
