@@ -41,6 +41,7 @@ parasitics are placement estimates.
    r22   trial     detailed route   n/a       n/a     n/a      0          22     400 x 400 um         r22_trunk_trial.rst
    r23   llc_bank  GDS, sign-off    +10.4     0       +8.6     0          0      272.376 x 230.58 um  r23_bank_eco_route.rst
    r24   llc_slice global route     -151.3    -29217  -6.2     0          n/a    1,139.50 x 583.16 um r24_slice_groute.rst
+   r25   llc_slice clock tree       -148.6    -40600  +9.9     n/a        n/a    1,139.50 x 583.16 um r25_slice_fanout.rst
    ===== ========= ================ ========= ======= ======== ========== ====== ==================== =====================================
 
 Hold before the clock tree is not judged. The bank's overflow comes from a
@@ -81,4 +82,7 @@ repeaters; its DRC figure is the kit deck's count. The bank of r23 is r20
 after the ECO route stage, timed by its whole sign-off, which passes. The
 slice of r24 is timed at global route on the router's parasitics (setup at
 SS, hold at FF, TNS in ps); its row gives the second build's tree routed
-with the worst 5% of nets resistance-aware, the best of its five routes.
+with the worst 5% of nets resistance-aware, the best of its five routes. The slice of r25 is
+timed at the end of its tree stage on placement estimates (setup at SS, hold
+at FF, TNS in ps), in its sixth build with SLVT top trees; its global route
+was lost with the machine that ran it.
