@@ -1104,12 +1104,19 @@ The findings are listed in the table below.
        up to about 850 um from the other half's register.
      - serious
      - Section 4 gives the top's edge-4 path the whole 1,041 ps and its
-       length. If global route misses it, the source is read into a central
-       register at edge 3.
-     - 4
-     - global route of the fourth build of run r24: worst setup at the D pins
-       of each half register and at every bank's ``wr_data`` pins, gating
-       checks of the half registers' leaf gates
+       length. At global route of run r25 (fifth build) it missed by 139.2 ps
+       into the east and 161.6 ps into the west register, so the source
+       is now read at edge 3 into a central register, with the pass context
+       of edge 2, and the half registers load that register at edge 4. A
+       slot or fill entry that a pass reads is not written between the two
+       read points, so the line is the same.
+     - 2.1, 3.2, 3.3, 4, 13, 15, 16
+     - RTL assertion in every testbench run: at each half register load the
+       central register equals the read with the pass context of edge 3.
+       With the read planted one edge late (taken with the context of edge
+       3), all 12 runs of the bench fail on it. Bench figures unchanged.
+       Setup of the read and of the half registers at global route of the
+       seventh build of run r26
      - open
    * - DR-88
      - The registered slot choice takes the ``wdat_`` valid from the port, so

@@ -50,22 +50,22 @@ units are listed in the table below.
 
 .. table:: Top units
 
-   ===================== ======================================================================= =======
-   Unit                  Contents                                                                Section
-   ===================== ======================================================================= =======
-   port registers        input and output registers of the mesh channels and credit signals      3.3
-   ingress queue         8 request headers with their hazard bits                                5.1
-   write-data buffer     12 slots of 576 bits                                                    3.3
-   fill buffer           4 entries of 512 data bits, poison and miss ID                          3.3
-   miss table            16 entries (LOOKUP, WAIT, READ_MISS, WRITE_MISS) and 8 miss IDs         5.6
-   issue                 pass selection and the issue register at the spine centre               3.2
-   down data             fill SEC-DED encoder and a 576-bit data register for each bank half     7
-   return                OR of the eight bank responses and the return register                  4
-   credit counters       ``rdat_``, ``miss_`` and ``wb_`` counters, initial credit pulses        3.3
-   ECC counters          CE and UE counters and the error log, in ``clk``                        7
-   AHB-Lite slave        SCRATCH, STATUS, shadow copies and the two handshakes, in ``hclk``      9.2
-   reset                 ``rst_n`` synchronizer and the pipelined synchronous reset              8
-   ===================== ======================================================================= =======
+   ===================== ============================================================================ =======
+   Unit                  Contents                                                                     Section
+   ===================== ============================================================================ =======
+   port registers        input and output registers of the mesh channels and credit signals           3.3
+   ingress queue         8 request headers with their hazard bits                                     5.1
+   write-data buffer     12 slots of 576 bits                                                         3.3
+   fill buffer           4 entries of 512 data bits, poison and miss ID                               3.3
+   miss table            16 entries (LOOKUP, WAIT, READ_MISS, WRITE_MISS) and 8 miss IDs              5.6
+   issue                 pass selection and the issue register at the spine centre                    3.2
+   down data             fill SEC-DED encoder, a central 576-bit register and one for each bank half  4, 7
+   return                OR of the eight bank responses and the return register                       4
+   credit counters       ``rdat_``, ``miss_`` and ``wb_`` counters, initial credit pulses             3.3
+   ECC counters          CE and UE counters and the error log, in ``clk``                             7
+   AHB-Lite slave        SCRATCH, STATUS, shadow copies and the two handshakes, in ``hclk``           9.2
+   reset                 ``rst_n`` synchronizer and the pipelined synchronous reset                   8
+   ===================== ============================================================================ =======
 
 SRAMs, clock gates and synchronizers are used only through the wrappers
 ``llc_clock_gate``, ``llc_sync_2ff`` and ``llc_reset_sync`` and the bank's SRAM
@@ -174,12 +174,13 @@ before it reaches the counter.
 
 The issue register at edge 2 drives one header to all banks with one
 ``pass_valid`` per bank. The issue also records the data source of the pass (a
-write-data slot or a fill entry). The data is read and, for a fill, SEC-DED
-encoded into the down-data register at edge 4. There is one such register
-for each half of the banks (banks 0, 1, 6 and 7 in the west, 2 to 5 in the
-east), and only the register of the pass's half loads: a single register
-could not reach the banks at both ends of the spine within their input
-budget (run r24). The kind, bank, miss table index or fill entry, ID and
+write-data slot or a fill entry, whose line is stored SEC-DED encoded). The
+source is read at edge 3 into a central down-data register, and at edge 4
+the line moves into the down-data register of the pass's half. There is one
+such register for each half of the banks (banks 0, 1, 6 and 7 in the west, 2
+to 5 in the east), and only the register of the pass's half loads: a single
+register could not reach the banks at both ends of the spine within their
+input budget (run r24). The kind, bank, miss table index or fill entry, ID and
 opcode of each pass are staged in the top from edge 2 to the response at
 edge 9.
 
@@ -258,7 +259,8 @@ at which the data is captured at the port.
    0      ``wdat_`` input register captures the data
    1      slot allocated and written, queue entry marked as holding its data
    2      write in the issue register
-   4      slot read into the down-data register
+   3      slot read into the central down-data register
+   4      line in the down-data register of the pass's half
    9      hit in the return register, slot released
    10     slot free, pulse in the ``wdat_credit`` output register
    11     mesh stop takes the pulse and sends on that credit
@@ -273,10 +275,10 @@ spine. Decoded after the port register, the enable missed its gating check by
 303.3 ps at global route, and with the ``wdat_`` valid ahead of the choice
 register the input path missed setup by 112.5 ps at the tree stage (both run
 r24). A slot is released only when its write is complete, which is when its hit is
-in the return register or when its INSTALL reads the slot into the down-data
-register at edge 4. A LOOKUP of a write, new or replayed, also reads the slot
-at edge 4, but a miss or pending answer keeps the slot, because the INSTALL or
-the next replay reads it again. Every credit
+in the return register or when its INSTALL's line moves into a half register
+at edge 4, one edge after the slot is read. A LOOKUP of a write, new or
+replayed, also reads the slot at edge 3, but a miss or pending answer keeps
+the slot, because the INSTALL or the next replay reads it again. Every credit
 needs a slot of its own, since a stalled issue can leave all 12 transfers
 waiting in the buffer. A mesh stop that takes one more cycle to act on a
 credit would lengthen the loop to 13.
@@ -334,11 +336,28 @@ the pending table compare, the victim choice over 16 estimates, the aging
 decrement and the bypass of the way state word. The 16-way compare sits beside
 the tag macros for this reason. The longest spine wire is 483 um (section 11.3)
 and falls in edges 3 and 9, which have no macro in their path. The down data
-reaches the banks of its half at edge 5 over at most about 200 um. In the top,
-the path that ends at edge 4 reads a write-data slot or the fill encoder
-through the slot mux into the register of the pass's half. It has the whole
-1,041 ps, and a slot at one end of the spine stands up to about 850 um from
-the other half's register. Of each bank port path the spine takes 600 ps and the bank keeps the
+reaches the banks of its half at edge 5 over at most about 200 um.
+
+In the top, a write-data slot or a fill entry is read through its mux, which
+stands at the storage, into the central down-data register at edge 3, with
+the pass context registered at edge 2. The register of the pass's half loads
+the central register at edge 4. Read at edge 4 straight into the half
+registers, which stand 200 to 300 um from the mux beside their banks, the
+path missed the 1,041 ps by up to 161.6 ps at global route (run r25, DR-87). The
+read and the move to the half register now have the whole 1,041 ps each, for
+576 flops and one clock gate more. The earlier read returns the same line.
+A slot or fill entry is written at an edge only if it was free in the cycle
+before. A write's request becomes ready in the cycle after the edge that
+writes its data into its slot, and a FILL in the cycle after the edge that
+writes its fill entry. A slot is released at edge 4 of its INSTALL or by its
+hit in the return register, and a fill entry by its FILL's response. A slot
+or fill entry that a pass reads is therefore written before the pass issues
+and not again before edge 5. A replay or INSTALL of a write issues only
+after the response of the pass before it, so no two passes read one slot at
+a time. An RTL assertion checks at every load of a half register that the
+central register holds what the pass context of edge 3 selects.
+
+Of each bank port path the spine takes 600 ps and the bank keeps the
 rest, which is the budget that the bank's own constraints state. If a stage cannot
 close, the first reserve is a queue bypass that merges edges 1 and 2 when the
 ingress queue is empty, which frees one edge for a spine register.
@@ -583,7 +602,7 @@ Line data is protected by SEC-DED (72,64) per 64-bit word, with the code and
 the decode outcomes of *Grenadine LLC slice: interface*, section 3.6. Write data
 arrives with its check bits and is stored as given, so a wrong check byte is
 reported when the line is read. Fill data is encoded once in the top, ahead of
-the two down-data registers, and a poisoned fill has ``POISON_CHECK`` (``8'h03``)
+the down-data registers, and a poisoned fill has ``POISON_CHECK`` (``8'h03``)
 XORed into every check byte. The down bus therefore carries a 576-bit codeword
 for writes and fills alike.
 
@@ -920,9 +939,10 @@ columns therefore uses less than half the supply. The farthest bank pin lies
 which sets the wire of edges 3 and 9.
 
 The cuts at the centre also carry the wires of the channel logic. These are the
-write-data buffer to the down-data registers (576 each), the fill buffer to the
-encoder (576) and to the ``rdat_`` output register (512), and the return
-register to the ``wb_`` output register (512). The response merge is grouped by
+write-data buffer to the central down-data register and that register to the
+two half registers (576 each), the fill buffer to the encoder (576) and to the
+``rdat_`` output register (512), and the return register to the ``wb_``
+output register (512). The response merge is grouped by
 spine half, so that no bank's response crosses the centre on its own. Each bit
 of the return register is the OR of an east tree (banks 2 to 5) and a west tree
 (banks 0, 1, 6 and 7). Synthesis groups the eight inputs by bank number, which
@@ -1034,7 +1054,9 @@ inverted output, so a chain inverts at each flop, and the shift simulation
 expects that. The ``hclk`` flops form their own segment at the start of top
 segment 7, with a lockup latch where the chain changes clock. The latch is
 transparent while ``hclk`` is low and adds no shift cycle. No chain ends on the
-first stage of a synchronizer.
+first stage of a synchronizer. The central down-data register of section 4
+adds 576 flops to the top's segments, about 72 to each chain, which the
+table does not count yet.
 
 .. table:: Scan chain lengths
 
@@ -1121,8 +1143,9 @@ runs are listed in the table below. Their results are kept in the runs records.
    replace        serialized vectors ``tests/cases/replace_*.vec`` against the model,
                   including the sampler's access count across 16 to 17 (``replace_clock``),
                   then directed victim checks in every bank: reserved ways beside the
-                  farthest way, a hit three cycles after a training, and the timestamp
-                  of the third sampler entry of set 48
+                  farthest way, a hit three cycles after a training, the timestamp
+                  of the third sampler entry of set 48, and the recency order of the
+                  five entries of set 48
    ============== ==========================================================================
 
 No port sequence makes a tag parity error, because every slot is written with
@@ -1153,6 +1176,12 @@ The outcomes are given in the table below.
                                      first two, two hits on the third (counter
                                      159 and 160), a hit on way 3 with the
                                      signature that the second one trained
+   recency of a full sampler set     five lines in set 48, hits on the first      3
+                                     four, a sixth line that takes the fifth
+                                     line's entry and trains its signature
+                                     255, hits on way 0 with an untrained
+                                     signature and on way 3 with the fifth
+                                     line's signature
    ================================= ============================================ ===========
 
 Some bank state cannot be seen at the slice ports, so no test checks it. A
@@ -1270,7 +1299,9 @@ sections 5.4 to 5.6, which close the top's setup at placement, added about
 4,200 cells and 280 flops. A bank holds about 3,550 flops, of which the sampler takes 752
 at 20 entries, the pending table 560, and the write data, line and response
 registers about 1,700. The top's ceiling of 104,000 cells is twice its
-corrected estimate of 52,000.
+corrected estimate of 52,000. The central down-data register of section 4
+adds an estimated 576 flops and one clock gate to the top's counts above,
+which predate it.
 
 15.1 Bank partition budget
 --------------------------
@@ -1409,3 +1440,7 @@ following points, each for the reason given.
     for a pass to a bank of its half (section 3.2). The plan's one register
     for all eight banks missed setup at the outer banks' ``wr_data`` inputs by
     up to 283.6 ps at global route (run r24).
+24. The down data is read at edge 3 into a central register, which the
+    register of the pass's half loads at edge 4. Read at edge 4 straight into
+    the half registers, the slot and fill entry mux and its wire to them
+    missed setup by up to 161.6 ps at global route (run r25, DR-87).

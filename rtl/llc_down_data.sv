@@ -1,20 +1,16 @@
 // ----------------------------------------------------------------------
-// llc_down_data.sv            Write data register to the banks
+// llc_down_data.sv            Clock-gated down-data register
 // ----------------------------------------------------------------------
 
 module llc_down_data (
   input  logic         clk,
   input  logic         scan_en,
 
-  // Pass context at edge 3
+  // Load at the next edge
   input  logic         load,
-  input  logic         from_fill,
+  input  logic [575:0] data,
 
-  // Sources
-  input  logic [575:0] slot_data,
-  input  logic [575:0] fill_code,
-
-  // Edge 4 register, shared by every bank
+  // Registered line with its check bits
   output logic [575:0] wr_data
 );
 
@@ -28,7 +24,7 @@ module llc_down_data (
   );
 
   always_ff @(posedge data_clk) begin
-    wr_data <= from_fill ? fill_code : slot_data;
+    wr_data <= data;
   end
 
 endmodule

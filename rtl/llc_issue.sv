@@ -52,7 +52,13 @@ module llc_issue (
   output logic [10:0]       pass_sig,
   output logic              pass_allocate,
 
-  // Pass context at the data read (edge 3) and at the response (edges 8, 9)
+  // Pass context at the source read (edge 2), the down-data load (edge 3)
+  // and the response (edges 8, 9)
+  output logic              read_valid,
+  output logic [1:0]        read_kind,
+  output logic              read_write,
+  output logic [3:0]        read_slot,
+  output logic [1:0]        read_fill_entry,
   output logic              data_valid,
   output logic [1:0]        data_kind,
   output logic              data_write,
@@ -325,13 +331,21 @@ module llc_issue (
     end
   end
 
+  context_t read_context;
   context_t data_context;
   context_t next_resp_context;
   context_t resp_context;
 
+  assign read_context      = context_stage[2];
   assign data_context      = context_stage[3];
   assign next_resp_context = context_stage[8];
   assign resp_context      = context_stage[9];
+
+  assign read_valid      = read_context.valid;
+  assign read_kind       = read_context.kind;
+  assign read_write      = read_context.write;
+  assign read_slot       = read_context.slot;
+  assign read_fill_entry = read_context.fill_entry;
 
   assign data_valid      = data_context.valid;
   assign data_kind       = data_context.kind;

@@ -164,6 +164,11 @@ module llc_slice (
   logic [3:0]  pass_way;
   logic [10:0] pass_sig;
   logic        pass_allocate;
+  logic        read_valid;
+  logic [1:0]  read_kind;
+  logic        read_write;
+  logic [3:0]  read_slot;
+  logic [1:0]  read_fill_entry;
   logic        data_valid;
   logic [1:0]  data_kind;
   logic        data_write;
@@ -181,7 +186,8 @@ module llc_slice (
   logic [1:0]  resp_fill_entry;
   logic [3:0]  resp_slot;
 
-  // Down data, one register for each half of the banks
+  // Down data, a central register and one for each half of the banks
+  logic [575:0] wr_data_centre;
   logic [575:0] wr_data_west;
   logic [575:0] wr_data_east;
 
@@ -265,7 +271,7 @@ module llc_slice (
     .wdat_data            (wdat_data),
     .arrive               (data_arrive),
     .arrive_slot          (data_arrive_slot),
-    .read_slot            (data_slot),
+    .read_slot            (read_slot),
     .read_data            (slot_data),
     .release_install      (release_install),
     .release_install_slot (data_slot),
@@ -293,7 +299,7 @@ module llc_slice (
     .arrive        (fill_arrive),
     .arrive_id     (fill_arrive_id),
     .arrive_entry  (fill_arrive_entry),
-    .down_entry    (data_fill_entry),
+    .down_entry    (read_fill_entry),
     .down_code     (fill_down_code),
     .return_entry  (resp_fill_entry),
     .return_data   (fill_return_data),
@@ -411,6 +417,11 @@ module llc_slice (
     .pass_way        (pass_way),
     .pass_sig        (pass_sig),
     .pass_allocate   (pass_allocate),
+    .read_valid      (read_valid),
+    .read_kind       (read_kind),
+    .read_write      (read_write),
+    .read_slot       (read_slot),
+    .read_fill_entry (read_fill_entry),
     .data_valid      (data_valid),
     .data_kind       (data_kind),
     .data_write      (data_write),
@@ -430,14 +441,38 @@ module llc_slice (
   );
 
   // ------------------------------------------------------------------
-  // Down data register, edge 4
+  // Down data read, edge 3
+  // ------------------------------------------------------------------
+
+  // The slot and fill entry muxes stand at their storage and the half
+  // registers beside their banks, and read at edge 4 the mux and that wire
+  // missed setup by up to 161.6 ps at global route (run r25). The source is read one
+  // edge early into a central register instead. A slot or fill entry that
+  // a pass reads is written before the pass issues and not again before
+  // edge 5, so both reads return the same line.
+  logic         read_load;
+  logic         read_from_fill;
+  logic [575:0] read_data;
+
+  assign read_from_fill = (read_kind == PASS_FILL);
+  assign read_load      = read_valid & (read_from_fill | (read_kind == PASS_INSTALL) | ((read_kind == PASS_LOOKUP) & read_write));
+  assign read_data      = read_from_fill ? fill_down_code : slot_data;
+
+  llc_down_data u_down_data_centre (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .load        (read_load),
+    .data        (read_data),
+    .wr_data     (wr_data_centre)
+  );
+
+  // ------------------------------------------------------------------
+  // Down data registers, edge 4
   // ------------------------------------------------------------------
 
   logic down_load;
-  logic down_from_fill;
 
-  assign down_from_fill = (data_kind == PASS_FILL);
-  assign down_load      = data_valid & (down_from_fill | (data_kind == PASS_INSTALL) | ((data_kind == PASS_LOOKUP) & data_write));
+  assign down_load = data_valid & ((data_kind == PASS_FILL) | (data_kind == PASS_INSTALL) | ((data_kind == PASS_LOOKUP) & data_write));
 
   // One 576-bit register could not reach the banks at both ends of the
   // spine within their input budget (run r24, global route: 721 bank
@@ -448,9 +483,7 @@ module llc_slice (
     .clk         (clk),
     .scan_en     (scan_en),
     .load        (down_load & ~data_east),
-    .from_fill   (down_from_fill),
-    .slot_data   (slot_data),
-    .fill_code   (fill_down_code),
+    .data        (wr_data_centre),
     .wr_data     (wr_data_west)
   );
 
@@ -458,11 +491,14 @@ module llc_slice (
     .clk         (clk),
     .scan_en     (scan_en),
     .load        (down_load & data_east),
-    .from_fill   (down_from_fill),
-    .slot_data   (slot_data),
-    .fill_code   (fill_down_code),
+    .data        (wr_data_centre),
     .wr_data     (wr_data_east)
   );
+
+  // The central register holds what a read with the edge-3 context gives
+  assert property (@(posedge clk) disable iff (!top_rst_n)
+    down_load |-> (wr_data_centre == ((data_kind == PASS_FILL) ? u_fill_buffer.entry_code[data_fill_entry]
+                                                               : u_write_buffer.slot_data[data_slot])));
 
   // ------------------------------------------------------------------
   // Banks

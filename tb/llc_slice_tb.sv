@@ -3532,6 +3532,54 @@ module llc_slice_tb;
     note($sformatf("%s: passed", label));
   endtask
 
+  // Five lines fill the five sampler entries of set 48, and hits on the
+  // first four leave the fifth least recently used. A sixth line then
+  // takes its entry and trains its signature 255 (estimate 15). A hit
+  // with that signature in a prepared set, beside a hit with an untrained
+  // signature (estimate 8) on a lower way, makes the next miss evict the
+  // higher way. With the fifth entry's rank left behind, no entry is
+  // ranked last, nothing is trained, and the miss evicts the lower way.
+  task automatic replace_sampler_recency(int bank);
+    logic [10:0] sigs [5] = '{11'h311, 11'h312, 11'h313, 11'h314, 11'h315};
+    line_t       lines [6];
+    int          base;
+    int          ticket;
+    int          wb_start;
+    string       label;
+
+    label = $sformatf("sampler recency of a full set, bank %0d", bank);
+    base = 19000 + 40 * bank;
+    fresh_cache(label);
+    prepare_set(bank, 12, base, 1, 16, label);
+    for (int i = 0; i < 6; i++) begin
+      lines[i] = make_line(bank, 48, base + 100 + i);
+    end
+
+    // Entries filled, then the first four hit in order
+    for (int i = 0; i < 9; i++) begin
+      ticket = mesh.push(0, lines[i % 5], sigs[i % 5], '0, 0);
+      wait_ticket(ticket, 100, label);
+    end
+    ticket = mesh.push(0, lines[5], 11'h316, '0, 0);
+    wait_ticket(ticket, 100, label);
+
+    // Way 0 at estimate 8, way 3 at the fifth signature's estimate
+    ticket = mesh.push(0, way_line[0], 11'h0A0, '0, 0);
+    wait_ticket(ticket, 100, label);
+    ticket = mesh.push(0, way_line[3], sigs[4], '0, 0);
+    wait_ticket(ticket, 100, label);
+
+    wb_start = mesh.board.wb_log.size();
+    ticket = mesh.push(0, make_line(bank, 12, base + 16), 11'h0B0, '0, 0);
+    wait_writebacks(wb_start + 1, 200, label);
+    if (mesh.board.wb_log[wb_start].line != way_line[3]) begin
+      fail($sformatf("%s: the miss evicted %h, expected the line of way 3 (%h)",
+                     label, mesh.board.wb_log[wb_start].line, way_line[3]));
+    end
+    settle(400, label);
+    note($sformatf("%s: passed", label));
+  endtask
+
   task automatic test_replace();
     string list;
     string name;
@@ -3565,6 +3613,7 @@ module llc_slice_tb;
       replace_reserved_group(bank);
       replace_training_forward(bank);
       replace_sampler_timestamp(bank);
+      replace_sampler_recency(bank);
     end
   endtask
 
