@@ -76,14 +76,16 @@ SLICE_DENSITY         := 0.45
 # alone doubled the wire length (HPWL 8.29e6 against 3.87e6) and took the
 # worst slack before repair from -1,205 to -1,905 ps.
 SLICE_REGIONS :=
-SLICE_REPAIR_DONT_USE := $(SLICE_DONT_USE) *_ASAP7_75t_SL
+# Repair may size scan flops: at placement in run r26 (seventh build) an
+# SDFHx1 drove a slot select at 217 ps of slew.
+SLICE_REPAIR_DONT_USE := $(filter-out SDF*,$(SLICE_DONT_USE)) SDFL* *_ASAP7_75t_SL
 # registers with this many loads or more move to the middle of their loads
 SLICE_FANOUT_MOVE     := 100
 # nets with that many loads get a tree by place, this many loads a buffer
 SLICE_FANOUT_GROUP    := 16
 SLICE_FANOUT_BUFFER   := BUFx6f_ASAP7_75t_L
-# registers placed halfway between their input and their loads
-SLICE_BALANCE_MODULES := u_down_data_west u_down_data_east
+# registers placed between their input's driver (0) and their loads (1)
+SLICE_BALANCE_MODULES := u_down_data_centre:0 u_down_data_west:1 u_down_data_east:1
 
 # clock trunk estimate
 SLICE_TRUNK_BUFFER    := BUFx16f_ASAP7_75t_SL

@@ -59,3 +59,56 @@ proc slice_north_nets {} {
   }
   return $nets
 }
+
+# Setup misses by class
+# Each failing endpoint is counted under its start and end register
+# groups, with indices and the synthesis suffix taken off, so that a
+# report names the few paths that a fix must reach.
+proc slice_class_name {pin} {
+  set name [string map {\\ ""} [get_full_name $pin]]
+  if {[regexp {^(u_bank_)[0-9]+/(.*)$} $name match prefix pin_name]} {
+    regsub -all {\[[0-9]+\]} $pin_name "" pin_name
+    return "${prefix}N/$pin_name"
+  }
+  set slash [string last "/" $name]
+  if {$slash < 0} {
+    regsub -all {\[[0-9]+\]} $name "" name
+    return "port $name"
+  }
+  set inst [string range $name 0 [expr {$slash - 1}]]
+  regsub {\$_.*$} $inst "" inst
+  regsub -all {\[[0-9]+\]} $inst "" inst
+  if {[regexp {^_[0-9]+_$} $inst]} {
+    set inst "(cell)"
+  }
+  return $inst
+}
+
+proc slice_class_report {file {scene ""}} {
+  set options [expr {$scene eq "" ? {} : [list -scenes $scene]}]
+  set ends [find_timing_paths -path_delay max {*}$options -group_path_count 50000 \
+              -endpoint_path_count 1 -slack_max 0.0]
+  set classes [dict create]
+  foreach path_end $ends {
+    set slack [get_property $path_end slack]
+    set key "[slice_class_name [get_property $path_end startpoint]] to [slice_class_name [get_property $path_end endpoint]]"
+    if {[dict exists $classes $key]} {
+      lassign [dict get $classes $key] count worst
+      dict set classes $key [list [expr {$count + 1}] [expr {min($worst, $slack)}]]
+    } else {
+      dict set classes $key [list 1 $slack]
+    }
+  }
+  set rows {}
+  dict for {key value} $classes {
+    lappend rows [list $key {*}$value]
+  }
+  set stream [open $file w]
+  puts $stream "[llength $ends] failing setup endpoints in [dict size $classes] classes"
+  puts $stream [format "%9s %10s  %s" endpoints "worst (ps)" class]
+  foreach row [lsort -real -index 2 $rows] {
+    lassign $row key count worst
+    puts $stream [format "%9d %10.1f  %s" $count $worst $key]
+  }
+  close $stream
+}

@@ -491,7 +491,7 @@ proc top_latencies {} {
         set gated 1
       }
       if {[lsearch -exact $part_roots $cell] >= 0} {
-        lappend entries [list [get_property $pin arrival_max_rise] $gated $cells]
+        lappend entries [list [get_property $pin arrival_max_rise] $gated $cells $clock_iterm]
         break
       }
       set net [[input_of $cell] getNet]
@@ -516,12 +516,13 @@ set pad_master BUFx4_ASAP7_75t_L
 set pad_window 25.0
 set pad_step   25.0
 set pads 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
   set below [dict create]
   set parent [dict create]
   set latest $target
   set latest_seen 0.0
-  foreach entry [top_latencies] {
+  set entries [top_latencies]
+  foreach entry $entries {
     lassign $entry latency gated cells
     set latest_seen [expr {max($latest_seen, $latency)}]
     set upper ""
@@ -553,6 +554,28 @@ for {set round 0} {$round < 3} {incr round} {
     set location [list [expr {$cell_x / double($dbu)}] [expr {$cell_y / double($dbu)}]]
     for {set stage 0} {$stage < $stages} {incr stage} {
       insert_buffer -buffer_cell $pad_master -net [[$iterm getNet] getName] -load_pins [list $load] \
+        -buffer_name clock_pad_$pads -net_name clock_pad_net_$pads -location $location
+      incr pads
+      incr inserted
+    }
+  }
+
+  # A register that the tree builder hung high on a branch whose other
+  # registers are late is padded at its own clock pin. In run r26 (seventh
+  # build) seven port registers stood at 473.2 to 514.9 ps, among them
+  # u_return.wb_addr, against 555.9 ps for the rest of the top.
+  foreach entry $entries {
+    lassign $entry latency gated cells clock_iterm
+    if {$latency >= $threshold || [dict get $below [lindex $cells 0]] < $threshold} {
+      continue
+    }
+    set stages [expr {int(floor(($latest - $latency) / $pad_step))}]
+    set inst [$clock_iterm getInst]
+    set load "[string map {\\ ""} [$inst getName]]/[[$clock_iterm getMTerm] getName]"
+    lassign [$inst getLocation] cell_x cell_y
+    set location [list [expr {$cell_x / double($dbu)}] [expr {$cell_y / double($dbu)}]]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell $pad_master -net [[$clock_iterm getNet] getName] -load_pins [list $load] \
         -buffer_name clock_pad_$pads -net_name clock_pad_net_$pads -location $location
       incr pads
       incr inserted
@@ -806,5 +829,7 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
 report_checks -path_delay min -scenes slow -group_path_count 5 -format end >> $reports/cts_hold.txt
 report_design_area
 puts "cells: $cells_before before the stage, [llength [$block getInsts]] after"
+
+slice_class_report $reports/cts_classes.txt slow
 
 write_db $::env(SLICE_OUT_DB)

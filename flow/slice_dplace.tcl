@@ -108,4 +108,6 @@ foreach cell [get_cells -filter "ref_name == llc_bank" *] {
   report_checks -path_delay max -from $cell -format full -fields {cap fanout} >> $far
 }
 
+slice_class_report $reports/placed_classes.txt
+
 write_db $::env(SLICE_OUT_DB)

@@ -62,18 +62,21 @@ dict for {key iterms} $groups {
 }
 puts "scan enable split over $index buffers"
 
-# High fan-out registers
+# High fan-out drivers
 # The placer weighs a net by the inverse of its pin count, so a register
 # with many loads follows its one input. In run r13 the top's synchronous
 # reset register (u_reset_ctrl.top_rst_n, 175 loads) stood at x = 44 um
 # beside its synchronizer while its loads spread over 140 to 921 um, and
 # the buffer chain from it took 1,344 ps across the spine at global route
-# (setup -468.7 ps). Timing-driven placement has already buffered such a
-# net, so its loads are found through those buffers. Each register with
-# at least SLICE_FANOUT_MOVE loads so found loses the placer's buffers and
-# moves to the middle of its loads' bounding box, which halves its longest
-# path; repair below buffers it again from there and repairs its one input
-# net, and detailed placement legalizes it.
+# (setup -468.7 ps). A gate behind such a register is drawn the same way:
+# in run r26 (seventh build) the inverter after top_rst_n stood at x = 427
+# um, so the reset went out along one tree to the inverter and back along
+# the next (-139.8 ps at placement). Timing-driven placement has already
+# buffered such a net, so its loads are found through those buffers. Each
+# register or gate with at least SLICE_FANOUT_MOVE loads so found loses the
+# placer's buffers and moves to the middle of its loads' bounding box,
+# which halves its longest path; the trees below buffer it again from
+# there, and detailed placement legalizes it.
 set fanout_limit $::env(SLICE_FANOUT_MOVE)
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
@@ -107,12 +110,25 @@ proc loads_through_buffers {net} {
   }
   return [list $buffers $loads]
 }
+# Names go to the timer with the netlist's escapes taken out and the
+# brackets escaped for the pattern.
+proc sta_cells {insts} {
+  return [lmap inst $insts {get_cells [string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]}]
+}
+
+# Synthesis buffers
+# The resizer's buffers from synthesis go first, so that every net below
+# is buffered from its placed loads. Port buffers and the scan enable's
+# split stay.
+remove_buffers
+
 set moved 0
-foreach cell [all_registers -cells] {
-  set inst [sta::sta_to_db_inst $cell]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(BUF|ICG|TAPCELL|TIE)} $master]} continue
   if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} continue
   set net [output_net $inst]
-  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  if {$net eq "NULL" || $net eq $enable_net || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
   lassign [loads_through_buffers $net] buffers loads
   if {[llength $loads] < $fanout_limit} continue
   set xs {}
@@ -123,7 +139,7 @@ foreach cell [all_registers -cells] {
     lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   if {[llength $buffers]} {
-    remove_buffers {*}[lmap buffer $buffers {get_cells [$buffer getName]}]
+    remove_buffers {*}[sta_cells $buffers]
   }
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
@@ -134,16 +150,20 @@ foreach cell [all_registers -cells] {
     [expr {[lindex $from 1] / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   incr moved
 }
-puts "fan-out move: $moved registers with $fanout_limit loads or more"
+puts "fan-out move: $moved drivers with $fanout_limit loads or more"
 
-# Registers between the spine and one bank half
+# Registers between the spine and the banks
 # A register that feeds only the banks of one half is drawn by the placer
 # toward its one input, which it shares with its twin of the other half.
 # In run r24 (fifth build) u_down_data_east stood at x = 408 um with the
 # shared mux, 580 um from bank 4, and its wires to the east banks missed
-# setup by 120.3 ps at global route. Each register named by
-# SLICE_BALANCE_MODULES therefore loses its output buffers and moves to the
-# middle between its input's driver and its loads.
+# setup by 120.3 ps at global route. Each module named by
+# SLICE_BALANCE_MODULES as NAME:FRACTION therefore has its registers lose
+# their output buffers and move along the line from their input's driver
+# (0) to the centre of their loads' pins (1). The central down-data
+# register stands at its mux (0), since its output has a whole cycle of
+# wire to the half registers, and those stand among their banks' pins (1),
+# since the banks keep most of the next cycle.
 proc input_driver {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [$iterm getNet] ne "NULL"} {
@@ -162,8 +182,21 @@ proc input_driver {inst} {
   }
   return NULL
 }
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
 set balanced 0
-foreach prefix $::env(SLICE_BALANCE_MODULES) {
+foreach entry $::env(SLICE_BALANCE_MODULES) {
+  lassign [split $entry :] prefix fraction
+  if {$fraction eq ""} {
+    set fraction 0.5
+  }
   foreach inst [$block getInsts] {
     if {![string match "${prefix}.*" [$inst getName]] || ![[$inst getMaster] isSequential]} continue
     set net [output_net $inst]
@@ -174,15 +207,19 @@ foreach prefix $::env(SLICE_BALANCE_MODULES) {
     set x 0
     set y 0
     foreach load $loads {
-      set box [[$load getInst] getBBox]
-      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lassign [pin_point $load] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
     }
+    set x [expr {$x / double([llength $loads])}]
+    set y [expr {$y / double([llength $loads])}]
     set box [$driver getBBox]
-    set x [expr {($x / [llength $loads] + ([$box xMin] + [$box xMax]) / 2) / 2}]
-    set y [expr {($y / [llength $loads] + ([$box yMin] + [$box yMax]) / 2) / 2}]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {round($driver_x + $fraction * ($x - $driver_x))}]
+    set y [expr {round($driver_y + $fraction * ($y - $driver_y))}]
     if {[llength $buffers]} {
-      remove_buffers {*}[lmap buffer $buffers {get_cells [string map {[ \\[ ] \\]} [$buffer getName]]}]
+      remove_buffers {*}[sta_cells $buffers]
     }
     $inst setLocation $x $y
     incr balanced
@@ -253,7 +290,7 @@ set tree_count 0
 foreach entry $fanout_nets {
   lassign $entry inst buffers loads
   if {[llength $buffers]} {
-    remove_buffers {*}[lmap buffer $buffers {get_cells [string map {[ \\[ ] \\]} [$buffer getName]]}]
+    remove_buffers {*}[sta_cells $buffers]
   }
   set levels 0
   set first $tree_count

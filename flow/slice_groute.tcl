@@ -201,4 +201,6 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
   > $reports/groute_hold.txt
 report_check_types -max_slew -max_capacitance -violators > $reports/groute_electrical.txt
 
+slice_class_report $reports/groute_classes.txt slow
+
 write_db $::env(SLICE_OUT_DB)
