@@ -1144,8 +1144,9 @@ runs are listed in the table below. Their results are kept in the runs records.
                   including the sampler's access count across 16 to 17 (``replace_clock``),
                   then directed victim checks in every bank: reserved ways beside the
                   farthest way, a hit three cycles after a training, the timestamp
-                  of the third sampler entry of set 48, and the recency order of the
-                  five entries of set 48
+                  of the third sampler entry of set 48, the recency order of the
+                  five entries of set 48, and the aged-out bit of its fifth entry
+                  across the wrap of the access count
    ============== ==========================================================================
 
 No port sequence makes a tag parity error, because every slot is written with
@@ -1182,6 +1183,12 @@ The outcomes are given in the table below.
                                      255, hits on way 0 with an untrained
                                      signature and on way 3 with the fifth
                                      line's signature
+   aged-out bit of the fifth entry   five lines in set 48, 255 hits on the first  3
+                                     four (the fifth entry reaches age 255), a
+                                     hit on the fifth line at age 0 that trains
+                                     its signature 255, hits on way 0 with an
+                                     untrained signature and on way 3 with the
+                                     fifth line's signature
    ================================= ============================================ ===========
 
 Some bank state cannot be seen at the slice ports, so no test checks it. A

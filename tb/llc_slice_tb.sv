@@ -3580,6 +3580,67 @@ module llc_slice_tb;
     note($sformatf("%s: passed", label));
   endtask
 
+  // Five lines fill the five sampler entries of set 48, and 255 reads of
+  // the first four follow. The last of them finds the fifth entry at age
+  // 255, which sets its aged-out bit. A hit on the fifth line one access
+  // later, at age 0 after the wrap, must still train its signature 255
+  // (estimate 15), so the miss evicts way 3 as in the recency case. With
+  // the aged-out bit not kept, the hit trains distance 0 (estimate 0) and
+  // the miss evicts way 0.
+  task automatic replace_sampler_aged(int bank);
+    logic [10:0] sigs [5] = '{11'h321, 11'h322, 11'h323, 11'h324, 11'h325};
+    line_t       lines [5];
+    int          tickets [$];
+    int          base;
+    int          ticket;
+    int          wb_start;
+    string       label;
+
+    label = $sformatf("sampler aged-out bit of a fifth entry, bank %0d", bank);
+    base = 20000 + 40 * bank;
+    fresh_cache(label);
+    prepare_set(bank, 13, base, 1, 16, label);
+    for (int i = 0; i < 5; i++) begin
+      lines[i] = make_line(bank, 48, base + 100 + i);
+      ticket = mesh.push(0, lines[i], sigs[i], '0, 0);
+      wait_ticket(ticket, 100, label);
+    end
+
+    // Fifth entry at ages 1 to 255
+    for (int i = 0; i < 255; i++) begin
+      tickets.push_back(mesh.push(0, lines[i % 4], sigs[i % 4], '0, 0));
+    end
+    wait_idle(1000, label);
+    foreach (tickets[i]) begin
+      if (result(tickets[i]).misses != 0) begin
+        fail($sformatf("%s: read %0d of the sampled set missed", label, i));
+      end
+    end
+
+    // Hit on the fifth line at age 0
+    ticket = mesh.push(0, lines[4], sigs[4], '0, 0);
+    wait_ticket(ticket, 100, label);
+    if (result(ticket).misses != 0) begin
+      fail($sformatf("%s: the read of the fifth line missed", label));
+    end
+
+    // Way 0 at estimate 8, way 3 at the fifth signature's estimate
+    ticket = mesh.push(0, way_line[0], 11'h0A1, '0, 0);
+    wait_ticket(ticket, 100, label);
+    ticket = mesh.push(0, way_line[3], sigs[4], '0, 0);
+    wait_ticket(ticket, 100, label);
+
+    wb_start = mesh.board.wb_log.size();
+    ticket = mesh.push(0, make_line(bank, 13, base + 16), 11'h0B1, '0, 0);
+    wait_writebacks(wb_start + 1, 200, label);
+    if (mesh.board.wb_log[wb_start].line != way_line[3]) begin
+      fail($sformatf("%s: the miss evicted %h, expected the line of way 3 (%h)",
+                     label, mesh.board.wb_log[wb_start].line, way_line[3]));
+    end
+    settle(400, label);
+    note($sformatf("%s: passed", label));
+  endtask
+
   task automatic test_replace();
     string list;
     string name;
@@ -3614,6 +3675,7 @@ module llc_slice_tb;
       replace_training_forward(bank);
       replace_sampler_timestamp(bank);
       replace_sampler_recency(bank);
+      replace_sampler_aged(bank);
     end
   endtask
 
