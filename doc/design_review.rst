@@ -35,10 +35,14 @@ write-data slots (DR-25), made with the statement of work and the changed
 specification and interface. DR-86 to DR-89 come from a review of the down
 data split by bank half and of the registered write-data slot choice (items
 23 of section 16 and section 3.3), made with the statement of work and the
-changed specification and interface. A serious finding loses or corrupts data, hangs the
-slice or misses a target. A minor one weakens the replacement policy or a
-check. Each fix is part of *Grenadine LLC slice: specification*, in the section
-given in the table, and of *Grenadine LLC slice: interface*.
+changed specification and interface. DR-90 to DR-97 come from a review of the
+central down-data register (item 24 of section 16), made with the statement of
+work and the changed specification. A serious finding loses or corrupts data,
+hangs the slice or misses a target. A minor one weakens the replacement policy
+or a check. An editorial one is a stale or inconsistent statement of the
+specification that leaves the design unchanged. Each fix is part of
+*Grenadine LLC slice: specification*, in the section given in the table, and
+of *Grenadine LLC slice: interface*.
 
 The covering tests are the testbench runs, protocol models and flow runs of
 the specification, section 14. Both protocol models pass. The results of the
@@ -47,17 +51,19 @@ listed in the table below.
 
 .. table:: Status values
 
-   ==================== ==============================================================
-   Status               Meaning
-   ==================== ==============================================================
-   fixed                the fix is in the design, checked by the runs named with it
-                        (a run or commit given with the status shows the
-                        covering check passing)
-   fixed, models pass   as fixed, and the protocol models, which pass, check it too
-   planned              the fix lies in a flow stage that has not run yet
-   open                 the fix is not made, or its covering check has not passed
-                        since, for the reason given with the latest figure
-   ==================== ==============================================================
+   ============================ ==============================================================
+   Status                       Meaning
+   ============================ ==============================================================
+   fixed                        the fix is in the design, checked by the runs named with it
+                                (a run or commit given with the status shows the
+                                covering check passing)
+   fixed, models pass           as fixed, and the protocol models, which pass, check it too
+   fixed in the specification   the specification is corrected and the design needs no
+                                change of its own
+   planned                      the fix lies in a flow stage that has not run yet
+   open                         the fix is not made, or its covering check has not passed
+                                since, for the reason given with the latest figure
+   ============================ ==============================================================
 
 The findings are listed in the table below.
 
@@ -1103,13 +1109,15 @@ The findings are listed in the table below.
        the stage budgets did not cover. A slot at one end of the spine stands
        up to about 850 um from the other half's register.
      - serious
-     - Section 4 gives the top's edge-4 path the whole 1,041 ps and its
-       length. At global route of run r25 (fifth build) it missed by 139.2 ps
-       into the east and 161.6 ps into the west register, so the source
-       is now read at edge 3 into a central register, with the pass context
-       of edge 2, and the half registers load that register at edge 4. A
-       slot or fill entry that a pass reads is not written between the two
-       read points, so the line is the same.
+     - Section 4 gives the top's down-data paths rows of their own in the
+       stage budgets. At global route of run r25 (fifth build) the edge-4
+       path missed by 139.2 ps into the east and 161.6 ps into the west
+       register, the worst path through 27 repair buffers on the fill entry
+       select. The source is now read at edge 3 into a central register,
+       with the pass context of edge 2, and the half registers load that
+       register at edge 4, which takes the wire after the mux out of the read
+       (see DR-90). A slot or fill entry that a pass reads is not written
+       between the two read points, so the line is the same.
      - 2.1, 3.2, 3.3, 4, 13, 15, 16
      - RTL assertion in every testbench run: at each half register load the
        central register equals the read with the pass context of edge 3.
@@ -1149,3 +1157,123 @@ The findings are listed in the table below.
      - 13, 15
      - scan shift simulation of the next routed slice
      - planned
+   * - DR-90
+     - The central register was justified by the edge-4 read's miss of up to
+       161.6 ps at global route of run r25 (fifth build). Of that path's
+       1,079.4 ps, about 877 ps lay in 27 repair buffers on the fill entry
+       select, which the buffer tree by place had already replaced, and
+       138.8 ps in the mux and its wire. The read at edge 3 keeps the select
+       and the mux, so on that build it would still have missed by at least
+       22.8 ps.
+     - minor
+     - Section 4 states the reason as the run record gives it, and the
+       central register now stands at its mux (see DR-93).
+     - 4, 16
+     - global route of the eighth build of run r26, class
+       ``u_issue.context_stage`` to ``u_down_data_centre.wr_data`` and
+       ``u_down_data_centre`` to the half registers
+     - open: at placement of the seventh build of run r26 (ideal clocks,
+       commit 1a905fc) the edge-3 read missed by 88.2 ps on 136 endpoints,
+       the worst through a 300 um wire from the mux to the central register
+       at x = 452 um (median), with the slots at x = 50 to 490 um
+   * - DR-91
+     - The stage budgets had no row for the top's down-data paths. The read
+       at edge 3 reaches slot flops along the spine and back, the move at
+       edge 4 crosses between the top's clock sections, and the text gave
+       each of them the whole 1,041 ps. The longest spine wire of 483 um was
+       stated as if it held for every path.
+     - minor
+     - The stage budgets gain rows for edge 3 (pass context of edge 2
+       through the slot and fill mux into the central register, 1,041 ps
+       less the skew between clock sections), edge 4 (central register to
+       the half registers, a wire) and edge 5 (half register to the banks'
+       ``wr_data`` pins, the spine's 600 ps share). The 483 um is stated for
+       the bank paths only, and the read at edge 3 crosses the slot storage,
+       which spans up to about 440 um of the spine.
+     - 4
+     - class report at the tree stage and at global route of the eighth
+       build of run r26
+     - fixed in the specification
+   * - DR-92
+     - The select bits of the edge-3 read (slot, fill entry, kind, write and
+       valid) now come from the issue register stage, so the 2,305-load fill
+       entry select hangs on it. The fan-out move takes these registers
+       toward the slot and fill storage, away from the issue logic that
+       drives them, on the cone of the top's worst tree-stage path of run r25
+       (-187.2 ps).
+     - minor
+     - None yet. The select bits can be kept out of the fan-out move, or
+       loaded as one-hot copies placed at their storage groups.
+     - 3.2, 11.3
+     - tree stage of the eighth build of run r26, paths ending at
+       ``u_issue.context_stage[2]``
+     - open
+   * - DR-93
+     - Section 4 gives the edge-5 wire as at most about 200 um, but each half
+       register was placed halfway between its driver, now the central
+       register, and its banks. That leaves 339 to 420 um to the pins of
+       banks 3 and 4, where the centre of the half's ``wr_data`` pins gives
+       197 um. In run r25 the east wire took 880 ps over 580 um.
+     - minor
+     - The placement step places each register of a module at a fraction of
+       the line from its input's driver (0) to the centre of its loads' pins
+       (1). The central register stands at its mux (0), and each half
+       register at the centre of its banks' ``wr_data`` pins (1), about
+       197 um from the farthest pin of its half.
+     - 4, 11.3
+     - register positions after placement of the eighth build of run r26,
+       and the class of ``u_down_data_west`` and ``u_down_data_east`` to the
+       banks' ``wr_data`` pins at its global route
+     - fixed
+   * - DR-94
+     - The central register was costed at 576 flops and one clock gate, while
+       section 10 splits every top gate into leaf gates of at most 18
+       registers, and its 576 output nets need repeaters to the half
+       registers. The budget table gave the top 17,495 flops and the text
+       about 16,900, neither with the register.
+     - minor
+     - Section 15 restates the top from synthesis of the seventh build of
+       run r26: 67,800 cells and 18,071 flops (18,069 DFFHQNx1 and
+       2 DFFASRHQNx1). The register costs 576 flops, at least 32 leaf gates
+       and the repeaters on its 576 output nets.
+     - 4, 15
+     - synthesis of the seventh build of run r26, counts by cell type
+     - fixed in the specification
+   * - DR-95
+     - Section 13 gave a full load of 5,741 shift cycles (57.4 us) from run
+       r24, and its chain table left out the 576 flops of the central
+       register, about 72 on each chain.
+     - editorial
+     - Section 13 gives the scan stitch of the seventh build of run r26:
+       17,936 ``clk`` and 133 ``hclk`` scan flops in the top, in eight
+       segments of 2,246 to 2,261 registers. The longest chain holds
+       2,261 + 8 x 444 = 5,813 flops, so a full load takes 5,813 shift
+       cycles (58.1 us).
+     - 13
+     - scan shift simulation of the next routed slice
+     - fixed in the specification, simulation planned
+   * - DR-96
+     - Section 2.1 gave the fill buffer as 512 data bits, poison and miss ID,
+       with the fill encoder in the down-data unit, and section 11.3 counted
+       a wire from the fill buffer to the encoder. The encoder sits at the
+       fill port, each entry holds 576 code bits and poison, and the fill
+       entry's ID is kept in the miss table.
+     - editorial
+     - Section 2.1 gives the fill buffer as 4 entries of 576 code bits and
+       poison, encoded at the fill port, and the down-data unit holds no
+       encoder. Section 11.3 counts the fill buffer to the central down-data
+       register (576).
+     - 2.1, 11.3
+     - ``make tables-check``
+     - fixed in the specification
+   * - DR-97
+     - Section 3.2 listed the staged fields as kind, bank, miss table index
+       or fill entry, ID and opcode. The slot releases by an INSTALL and by a
+       hit use the staged write-data slot, which was not listed, and the
+       staged context holds no bank number or ID.
+     - editorial
+     - Section 3.2 lists the staged fields as kind, write, miss table index,
+       fill entry, write-data slot and half.
+     - 3.2
+     - none, text only
+     - fixed in the specification

@@ -56,10 +56,10 @@ units are listed in the table below.
    port registers        input and output registers of the mesh channels and credit signals           3.3
    ingress queue         8 request headers with their hazard bits                                     5.1
    write-data buffer     12 slots of 576 bits                                                         3.3
-   fill buffer           4 entries of 512 data bits, poison and miss ID                               3.3
+   fill buffer           4 entries of 576 code bits and poison, encoded at the fill port              3.3, 7
    miss table            16 entries (LOOKUP, WAIT, READ_MISS, WRITE_MISS) and 8 miss IDs              5.6
    issue                 pass selection and the issue register at the spine centre                    3.2
-   down data             fill SEC-DED encoder, a central 576-bit register and one for each bank half  4, 7
+   down data             a central 576-bit register and one for each bank half                        4
    return                OR of the eight bank responses and the return register                       4
    credit counters       ``rdat_``, ``miss_`` and ``wb_`` counters, initial credit pulses             3.3
    ECC counters          CE and UE counters and the error log, in ``clk``                             7
@@ -180,9 +180,9 @@ the line moves into the down-data register of the pass's half. There is one
 such register for each half of the banks (banks 0, 1, 6 and 7 in the west, 2
 to 5 in the east), and only the register of the pass's half loads: a single
 register could not reach the banks at both ends of the spine within their
-input budget (run r24). The kind, bank, miss table index or fill entry, ID and
-opcode of each pass are staged in the top from edge 2 to the response at
-edge 9.
+input budget (run r24). The kind, write bit, miss table index, fill entry,
+write-data slot and half of each pass are staged in the top from edge 2 to
+the response at edge 9.
 
 3.3 Buffers and credit loops
 ----------------------------
@@ -318,34 +318,55 @@ figures rest on the typical-only SRAM views and are estimates.
 
 .. table:: Stage budgets
 
-   ====== ============================================================= ============
+   ====== ============================================================= =======================
    Edge   Path ending at the edge                                       Budget (ps)
-   ====== ============================================================= ============
+   ====== ============================================================= =======================
    3      issue register along up to 483 um of spine to the bank        1,041
+   3      pass context of edge 2 through the slot and fill mux into     1,041 less section skew
+          the central down-data register
    4      bank input register to tag, way state and predictor macros     986
+   4      central down-data register to the half registers, a wire      1,041 less section skew
    5      tag and way state read, compare, victim, update and bypass     801
-   6      edge-5 registers to data and check macros                     986
+   5      half register to the banks' ``wr_data`` pins                   600 (spine share)
+   6      edge-5 registers to data and check macros                      986
    7      data macro read and way-group mux                              801
    8      SEC-DED decode and correction of eight words                  1,041
    9      bank response register through the OR tree and spine          1,041
-   ====== ============================================================= ============
+   ====== ============================================================= =======================
 
 The clock-to-output and setup of the flops come out of each figure. Edge 5 is
 the tightest stage. In 801 ps it carries the 16-way compare of 30-bit tag slots,
 the pending table compare, the victim choice over 16 estimates, the aging
 decrement and the bypass of the way state word. The 16-way compare sits beside
-the tag macros for this reason. The longest spine wire is 483 um (section 11.3)
-and falls in edges 3 and 9, which have no macro in their path. The down data
-reaches the banks of its half at edge 5 over at most about 200 um.
+the tag macros for this reason. Of the bank paths, the longest spine wire is
+483 um (section 11.3) and falls in edges 3 and 9, which have no macro in their
+path. The down data reaches the banks of its half at edge 5 over at most about
+200 um.
 
-In the top, a write-data slot or a fill entry is read through its mux, which
-stands at the storage, into the central down-data register at edge 3, with
-the pass context registered at edge 2. The register of the pass's half loads
-the central register at edge 4. Read at edge 4 straight into the half
-registers, which stand 200 to 300 um from the mux beside their banks, the
-path missed the 1,041 ps by up to 161.6 ps at global route (run r25, DR-87). The
-read and the move to the half register now have the whole 1,041 ps each, for
-576 flops and one clock gate more. The earlier read returns the same line.
+In the top, a write-data slot or a fill entry is read through its mux into
+the central down-data register at edge 3, with the pass context registered
+at edge 2. The central register stands at its mux (section 11.3). The read
+crosses the slot storage, which spans up to about 440 um of the spine. The
+register of the pass's half loads the central register at edge 4 and drives
+the banks' ``wr_data`` pins within the spine's 600 ps share. Both top paths
+into and out of the central register cross between the top's clock sections
+(section 10), so the skew between the launching and capturing sections comes
+out of their 1,041 ps.
+
+The central register was added after the read at edge 4 straight into the
+half registers missed the 1,041 ps by up to 161.6 ps at global route of run
+r25 (fifth build, DR-87). Of that path's 1,079.4 ps, about 877 ps lay in 27
+repair buffers in series on the fill entry select, and 138.8 ps in the fill
+entry mux and its wire to the half register. The buffer tree by place of
+section 11.3 has since replaced the repair chain, and the central register
+takes the wire after the mux out of the read, for 576 flops, at least 32 leaf
+clock gates and the repeaters on its 576 output nets (section 15). At
+placement of the seventh build of run r26, with ideal clocks, the read at
+edge 3 still missed by 88.2 ps on 136 endpoints. The worst of them ran
+through a 300 um wire from the mux to the central register, which stood at
+x = 452 um (median) while the slots stand at x = 50 to 490 um (DR-90).
+
+The earlier read returns the same line.
 A slot or fill entry is written at an edge only if it was free in the cycle
 before. A write's request becomes ready in the cycle after the edge that
 writes its data into its slot, and a FILL in the cycle after the edge that
@@ -940,9 +961,9 @@ which sets the wire of edges 3 and 9.
 
 The cuts at the centre also carry the wires of the channel logic. These are the
 write-data buffer to the central down-data register and that register to the
-two half registers (576 each), the fill buffer to the encoder (576) and to the
-``rdat_`` output register (512), and the return register to the ``wb_``
-output register (512). The response merge is grouped by
+two half registers (576 each), the fill buffer to the central down-data
+register (576) and to the ``rdat_`` output register (512), and the return
+register to the ``wb_`` output register (512). The response merge is grouped by
 spine half, so that no bank's response crosses the centre on its own. Each bit
 of the return register is the OR of an east tree (banks 2 to 5) and a west tree
 (banks 0, 1, 6 and 7). Synthesis groups the eight inputs by bank number, which
@@ -981,14 +1002,27 @@ before repair from -1,205 to -1,905 ps. The mesh port cells stay below their
 pins, and the flow's scan stitch and the timing-driven placer keep the rest
 near the logic it serves.
 
-Three placements are made by the flow after global placement. A register
-with 100 loads or more moves to the middle of its loads. Every net with 100
-loads or more gets a buffer tree by place, with at most 16 loads on a
-buffer, before the resizer repairs the rest. The resizer alone strings such
-a net's buffers in series along the spine, and the fill entry select (2,305
-loads) reached the half registers through 27 buffers in a row, 880 ps at
-global route (run r24). The two down-data half registers stand halfway
-between their mux and the banks of their half.
+Three placements are made by the flow after global placement, once the
+buffers of synthesis have been removed. Every register or gate with 100
+loads or more, counted through buffers, moves to the middle of its loads.
+Gates are moved as well as registers because at placement of the seventh
+build of run r26 the inverter after the synchronous reset register stood
+96 um from it, and the reset went out along one tree and back along the
+next (-139.8 ps). Every net with 100 loads or more then gets a buffer tree
+by place, with at most 16 loads on a buffer, before the resizer repairs the
+rest. The resizer alone strings such a net's buffers in series along the
+spine, and the fill entry select (2,305 loads) reached the half registers
+through 27 buffers in a row, 880 ps at global route (run r24). The repair
+may size scan flops from SDFHx1 up to SDFHx4, since at the same placement
+an SDFHx1 drove a slot select at 217 ps of slew.
+
+The registers of the down-data modules are placed along the line from the
+driver of their input to the centre of their loads' pins, each at a fixed
+fraction of that line (0 at the driver, 1 at the loads). The central
+register stands at its mux (0), where it shortens the read at edge 3
+(section 4). Each half register stands at the centre of its banks'
+``wr_data`` pins (1), about 197 um from the farthest pin of its half, which
+keeps the wire of edge 5 within about 200 um (section 4).
 
 12 Power
 ========
@@ -1048,26 +1082,27 @@ share lies far along the spine takes a register of the westmost section as its
 head, next to its ``scan_in`` pin, and one as its tail, next to bank 0's pin.
 The long hops then run between registers, which have the whole cycle.
 
-The chain lengths of the placed design of run r24 (its fourth build) are given
-in the table below. A full load takes 5,741 shift cycles (57.4 us). ASAP7 scan flops have only an
-inverted output, so a chain inverts at each flop, and the shift simulation
-expects that. The ``hclk`` flops form their own segment at the start of top
-segment 7, with a lockup latch where the chain changes clock. The latch is
-transparent while ``hclk`` is low and adds no shift cycle. No chain ends on the
-first stage of a synchronizer. The central down-data register of section 4
-adds 576 flops to the top's segments, about 72 to each chain, which the
-table does not count yet.
+The scan stitch of the seventh build of run r26 puts 17,936 ``clk`` and 133
+``hclk`` scan flops in the top, in eight segments of 2,246 to 2,261
+registers, each followed by the eight banks' segments of its chain. The
+chain lengths are given in the table below. The longest chain holds
+2,261 + 8 x 444 = 5,813 flops, so a full load takes 5,813 shift cycles
+(58.1 us). ASAP7 scan flops have only an inverted output, so a chain inverts
+at each flop, and the shift simulation expects that. The 133 ``hclk`` flops
+form their own segment at the start of top segment 7, ahead of its 2,126
+``clk`` registers, with a lockup latch where the chain changes clock. The
+latch is transparent while ``hclk`` is low and adds no shift cycle. No chain
+ends on the first stage of a synchronizer.
 
 .. table:: Scan chain lengths
 
-   ========== ============= ================= ==============
-   Chains     Top segment   Each bank chain   Total
-   ========== ============= ================= ==============
-   0          2,172         444               5,724
-   1 to 4     2,189         444               5,741
-   5, 6       2,188         443               5,732
-   7          2,189         443               5,733
-   ========== ============= ================= ==============
+   ========== ================ ================= ================
+   Chains     Top segment      Each bank chain   Total
+   ========== ================ ================= ================
+   0 to 4     2,246 to 2,261   444               5,798 to 5,813
+   5, 6       2,246 to 2,261   443               5,790 to 5,805
+   7          2,259            443               5,803
+   ========== ================ ================= ================
 
 The scan shift simulation holds ``scan_en`` and ``test_mode`` high and both
 resets released. Either reset level is allowed while shifting, because no scan
@@ -1267,12 +1302,12 @@ clock tree and hold repair. The final counts are restated in the runs table.
 
 .. table:: Budgets
 
-   ============================ ====================== ============================================
+   ============================ ====================== ==================================================
    Item                         Budget                 Note
-   ============================ ====================== ============================================
+   ============================ ====================== ==================================================
    cells per bank               23,885 synthesized     27,684 placed, plan 24,000, ceiling 48,000
-   cells in the top             66,628 synthesized     17,495 flops, plan 18,000, ceiling 104,000
-   unique cells                 about 90,500           23,885 + 66,628
+   cells in the top             67,800 synthesized     18,071 flops, plan 18,000 cells, ceiling 104,000
+   unique cells                 about 91,700           23,885 + 67,800
    cells placed in the slice    about 286,000          8 x 27,684 + the top, plan about 210,000
    SRAM macros                  200                    25 per bank
    ``SAMPLER_ENTRIES``          20                     range 16 to 48, from the trial synthesis
@@ -1285,12 +1320,13 @@ clock tree and hold repair. The final counts are restated in the runs table.
    read throughput              1 line per cycle       at least 1,000 lines in 1,000 cycles
    read hits behind misses      1 hit per cycle        at least 1,000 in 1,000 cycles, 8 misses held
    write throughput             1 write hit per cycle  at least 1,000 write hits in 1,000 cycles
-   ============================ ====================== ============================================
+   ============================ ====================== ==================================================
 
 The plan's estimates of 24,000 and 18,000 cells left out the spine repeaters,
-the port buffers and most of the top's storage. The top holds about 16,900
-flops, 9,000 of them in the write-data and fill buffers. The twelve
-write-data slots of section 3.3 added 2,332 flops and about 1,000 cells, and
+the port buffers and most of the top's storage. At synthesis of the seventh
+build of run r26 the top holds 18,071 flops (18,069 DFFHQNx1 and
+2 DFFASRHQNx1), about 9,000 of them in the write-data and fill buffers. The
+twelve write-data slots of section 3.3 added 2,332 flops and about 1,000 cells, and
 the sixteen-entry miss table of section 5.6 about 1,580 flops and 12,500
 cells, to the 47,220 of eight slots and eight entries, most of them in the
 entry fields, the 16-by-16 wait, peer and age matrices and the wider hazard compare of the
@@ -1300,8 +1336,9 @@ sections 5.4 to 5.6, which close the top's setup at placement, added about
 at 20 entries, the pending table 560, and the write data, line and response
 registers about 1,700. The top's ceiling of 104,000 cells is twice its
 corrected estimate of 52,000. The central down-data register of section 4
-adds an estimated 576 flops and one clock gate to the top's counts above,
-which predate it.
+is included in the counts above. It costs 576 flops, its clock gate split
+into at least 32 leaf gates of at most 18 registers (section 10), and the
+repeaters on its 576 output nets.
 
 15.1 Bank partition budget
 --------------------------
@@ -1442,5 +1479,8 @@ following points, each for the reason given.
     up to 283.6 ps at global route (run r24).
 24. The down data is read at edge 3 into a central register, which the
     register of the pass's half loads at edge 4. Read at edge 4 straight into
-    the half registers, the slot and fill entry mux and its wire to them
-    missed setup by up to 161.6 ps at global route (run r25, DR-87).
+    the half registers, the path missed setup by up to 161.6 ps at global
+    route (run r25, DR-87), mostly in repair buffers on the fill entry select,
+    which the buffer tree by place has since replaced. The central register
+    takes the wire after the mux out of the read, which still missed by
+    88.2 ps at placement of the seventh build of run r26 (DR-90).
