@@ -334,10 +334,11 @@ $(SLICE_REPORTS)/bumps.toml: $(SLICE_STAMPS)/bumps.sha
 	$(call slice_run,bumps,mkdir -p $(SLICE_REPORTS) && $(SLICE_PYTHON) flow/slice_bumps.py \
 	  $(SLICE_DIR)/2_5_taps.odb $@)
 
-# Layout pictures at placement and after routing
-$(SLICE_REPORTS)/%.png: $(SLICE_DIR)/%.odb
-	$(call slice_run,image_$*,mkdir -p $(SLICE_REPORTS) && SLICE_IN_DB=$< SLICE_IMAGE=$@ \
-	  QT_QPA_PLATFORM=offscreen $(SLICE_OPENROAD) flow/slice_image.tcl)
+# Layout pictures at placement and after routing: banks, the spine's cells
+# coloured by unit and the clock trunk, without wires. The GUI's module
+# view shows nothing of a flat netlist.
+$(SLICE_REPORTS)/%.png: $(SLICE_DIR)/%.odb flow/slice_picture.py
+	$(call slice_run,image_$*,mkdir -p $(SLICE_REPORTS) && $(SLICE_PYTHON) flow/slice_picture.py $< $@)
 
 # ----------------------------------------------------------------------
 # Floorplan evidence
