@@ -49,7 +49,10 @@ BANK_SDC_SHIFT   := constraints/llc_bank_shift.sdc
 export BANK_SDC_FUNC BANK_SDC_SHIFT
 
 # Layout pictures are drawn without a display
-export BANK_THREADS ?= 8
+# Runs repeat exactly only at a fixed thread count. The signed-off bank of
+# run r23 was built at six; at eight its rebuild missed setup by 1.4 ps at
+# SS on four clock gate enables (run r26).
+export BANK_THREADS ?= 6
 OPENROAD         := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(BANK_THREADS)
 OPENROAD_PYTHON  := openroad -no_init -no_splash -exit -threads $(BANK_THREADS) -python
 BANK_COMMON      := flow/common_views.tcl flow/common_reports.tcl
@@ -235,7 +238,7 @@ $(BANK_DIR)/llc_bank.lef: $(BANK_DIR)/stamps/abstract.md5
 # One session a corner, so that each view gets its own corner's delays
 BANK_STAMP_FILES_model = $(BANK_VIEW_ODB) flow/bank_model.tcl $(BANK_SDC_FUNC) $(BANK_TIMING)
 
-# The three corners run one after the other, each with all eight threads
+# The three corners run one after the other, each with all the bank's threads
 .NOTPARALLEL: bank-model
 $(BANK_DIR)/stamps/model.md5: $(BANK_STAMP_FILES_model)
 $(BANK_DIR)/llc_bank_%.lib: $(BANK_DIR)/stamps/model.md5
