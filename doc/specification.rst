@@ -831,7 +831,12 @@ centre, so that one tree balances all of them against the port skew limit
 of 53.6 ps (5% of the period). A tree cell (a section root, a tree buffer or
 a leaf gate) whose registers all arrive more than 25 ps before the top
 target, and whose parent's registers do not, gets a chain of BUFx4 pad
-buffers at its input, one for each 25 ps. The top target is the latest bank
+buffers at its input, one for each 25 ps. A register that arrives that
+early on a branch whose other registers do not gets the chain at its own
+clock pin, since the tree builder hangs some registers high on a branch (in
+run r26 seven port registers stood at 473.2 to 514.9 ps against 555.9 ps
+for the rest of the top). Padding runs up to five rounds, until a round adds
+no pad. The top target is the latest bank
 sink, the mean bank pin arrival plus the bank view's insertion delay, so a
 padded branch lands within one pad step before it, inside the bank's own
 40 ps of skew. Registers are judged at SS and FF with placement parasitics,

@@ -9,28 +9,25 @@ top logic: the credit-based mesh channels, an eight-entry ingress queue with
 its same-line hazard check, the miss table, the bank fan-out and read-return
 path, the fill ECC encoder and a 32-bit AHB-Lite configuration port.
 
-![Slice placed in run r21: eight banks around the spine, the top's cells spread along it, mesh pins on the north edge](runs/img/slice_place_r21.png)
+![Slice after its tree stage in run r26 (eighth build): the eight banks, the spine's cells by unit (write buffer blue, fill buffer cyan, miss table red, issue yellow, ingress queue orange, return green, down data violet, other grey) and the clock trunk's buffers in white](runs/img/slice_cts_r26.png)
 
 The design is **not signed off**, and no release has been made: release
 1.0 waits for a `make signoff` from a clean checkout that passes at both
-levels. The bank partition `llc_bank` is signed off: its whole sign-off on
-the ECO-routed bank of run r23 gives SIGNOFF PASS (28 checks, setup
-+10.4 ps at SS, hold +8.6 ps at FF, drc and lvs clean, die area
-62,804.5 um2). The slice `llc_slice` is open. Its last whole sign-off is
-that of run r18, and it stays open on slack, electrical, clocks, static
-drop (listed as a fault of the command) and lvs (likewise). Run r21
-rebuilt the slice against the new bank and ended its tree stage at
--86.8 ps on placement estimates. Run r24 took the slice to global route:
-without overflow once the north margin kept its capacity, but on the
-router's parasitics setup missed by -303.3 ps (2,852 endpoints) and hold by
--44.5 ps. Routing the worst 5% of nets resistance-aware took that to
--151.3 ps and -6.2 ps, and is now the flow's setting. Two RTL changes
-follow from the misses (the write-data slot choice registered, one
-down-data register for each half of the banks), each with the bench
-figures and mutant draw unchanged; the builds with them and with a
-higher wire estimate read worse at global route, for a reason not yet
-found. No slice of r24 was routed in detail. Each open item stands in
-`signoff/pending` with its figure and run.
+levels. The bank partition `llc_bank` was signed off on the ECO-routed bank
+of run r23 (SIGNOFF PASS, 28 checks, setup +10.4 ps at SS, hold +8.6 ps at
+FF, drc and lvs clean, die area 62,804.5 um2), built at six threads. Built
+again at eight threads in run r26 it missed setup by 1.4 ps at SS on four
+clock gate enables, so the bank flow is now pinned at six threads. The
+slice `llc_slice` is open. Its last whole sign-off is that of run r18, and
+it stays open on slack, electrical, clocks, static drop (listed as a fault
+of the command) and lvs (likewise). Run r24 took the slice to global route
+(-151.3 ps setup, -6.2 ps hold on the router's parasitics). Run r26 adds a
+central down-data register (DR-87) and moves every high fan-out driver to
+its loads: the eighth build's tree stage misses setup by 12.0 ps on two
+endpoints (TNS -12.1 ps) and meets hold by 9.9 ps on placement estimates,
+against -228.5 ps for the build before those placement fixes. No slice has
+been routed in detail since r18. Each open item stands in `signoff/pending`
+with its figure and run.
 
 ## RTL freeze
 
@@ -55,19 +52,19 @@ Each figure names the run record in `runs/` that produced it.
 | Mesh clock, bank | 1.0714 ns at SS, 0.63 V, 100 C | SIGNOFF PASS: setup +10.4 ps at SS, hold +8.6 ps at FF, routed and extracted | r23 |
 | Routing and rule decks, bank | no marker | 0 router markers, drc and lvs pass | r23 |
 | Routing and rule decks, slice | no marker | 0 router markers after seven passes; sign-off's routing and drc rule items pass, lvs passes but for n-wells inside the banks that the command reads untapped (listed as its fault; own check: 0 of 16,989 untapped) | r16, r18 |
-| Mesh clock, top | same | whole sign-off of r18: setup -282.1 ps at SS, hold -29.7 ps at FF; r24 global route: -151.3 ps setup, -6.2 ps hold on the router's parasitics (open) | r18, r24 |
+| Mesh clock, top | same | whole sign-off of r18: setup -282.1 ps at SS, hold -29.7 ps at FF; r24 global route: -151.3 ps setup, -6.2 ps hold on the router's parasitics; r26 tree stage: -12.0 ps setup (2 endpoints), +9.9 ps hold on placement estimates (open) | r18, r24, r26 |
 | Cells per bank | about 24,000 | 23,885 at synthesis, 30,878 routed | r20 |
-| Cells in the top | about 18,000, ceiling 104,000 | 64,952 at synthesis | r21 |
+| Cells in the top | about 18,000, ceiling 104,000 | 67,800 at synthesis, with the central down-data register | r26 |
 | SRAM macros | 200 | 200 | r21 |
 | Bank outline | 62,300 to 63,000 um2 at 52% | 272.376 by 230.58 um (62,804.5 um2), 52.1% at the floorplan | r20, r23 |
 | Slice outline | at most 672,100 um2, about 2:1 | 1,139.50 by 583.16 um (664,513 um2, 1.95:1) | r21 |
 | Plain channels between banks | at most 12 um | 11.98 um at most (not measured again on the r21 outline) | r11 |
 | Pin sides and order | mesh on the north in the mesh stop's order; AHB, resets, scan on the west | met: 2,291 north pins on M7 over 717.6 um in the interface's order, 100 west pins on M6 | r11, r21 |
-| Clock insertion, skew | at most 595 ps, 100 ps | flat in r18: banks 557.5 to 649.6 ps, skew 173.8 ps; r21 tree stage: bank pins 394.7 to 399.7 ps, top registers up to 651.4 ps (open) | r18, r21 |
+| Clock insertion, skew | at most 595 ps, 100 ps | flat in r18: banks 557.5 to 649.6 ps, skew 173.8 ps; r26 tree stage: bank pins 393.1 to 398.3 ps, top registers 563.9 to 635.7 ps, port registers 564.6 to 596.8 ps (open) | r18, r26 |
 | SLVT share | at most 35% of cells | bank 10.6%; top 15.0% and slice 10.9% in r18 | r20, r18 |
 | Static IR drop | 3% per rail (bank 1.0%, top 2.0%) | bank passes (sign-off); top 0.86% (VDD) and 0.87% (VSS) by the own check in r18; the command's slice figure 7.65% is listed as its fault | r23, r18 |
 | Line and branch coverage | 90% | 100% at both levels, no exclusion | r19, r23 |
-| Mutants | 85% overall, 70% in control | bank 30 of 30 and 20 of 20; slice 30 of 30 and 20 of 20 (r19, and again on the registered issue logic once the collisions run gained its waiting-pair case, r21) | r19, r21, r23 |
+| Mutants | 85% overall, 70% in control | bank 30 of 30 and 20 of 20; slice 30 of 30 and 20 of 20 (r19, r21, and again on the central down-data register once the replace run gained its aged-bit case, r26) | r19, r21, r23, r26 |
 
 ## Using the repository
 
