@@ -160,7 +160,29 @@ Global route
 ============
 
 The eighth build's global route, with the flow's settings of run r24, was
-still in its congestion passes (seven of thirty extra iterations after 25
-minutes) when this record was written. Its result is not part of this
-record. Detailed routing waits for a global route without overflow and
-with setup within about 30 ps.
+still in its seventh of thirty extra congestion passes after 50 minutes,
+with no line logged for the last 35 of them, when this record was written,
+and its result is not part of this record. A separate route of the same
+tree with three congestion passes shows why:
+
+::
+
+   M4     Horizontal ... overflow  56
+   M6     Horizontal ... overflow 541
+   Total                   8 /  3 / 635
+   Total wirelength: 4559429 um
+   global route: 551 overflowing gcells
+
+Of the 551 gcells, 520 lie at x = 550 to 600 um and y = 340 to 390 um,
+the mouth of the channel between banks 5 and 6, and 457 have no horizontal
+capacity at all. Their nets are the mesh outputs and inputs that enter the
+channel there (``rdat_data``, ``miss_id``) and the response merge
+(``merge_data``, ``ret_data``) beside them. This is the spot where the
+first route of run r24 overflowed. With its drivers moved to their loads,
+the eighth build's top logic gathers closer to the spine centre than the
+seventh build's, and the spine east of x = 900 um is nearly empty (picture),
+so more of it meets the channel's mouth. Keeping the spine's
+top rows at that mouth for the port cells, for example by a soft
+placement blockage, is the next change to try, judged by the same
+three-pass route. Detailed routing waits for a global route without
+overflow and with setup within about 30 ps.
