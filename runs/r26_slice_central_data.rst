@@ -160,10 +160,9 @@ Global route
 ============
 
 The eighth build's global route, with the flow's settings of run r24, was
-still in its seventh of thirty extra congestion passes after 50 minutes,
-with no line logged for the last 35 of them, when this record was written,
-and its result is not part of this record. A separate route of the same
-tree with three congestion passes shows why:
+stopped after 70 minutes in its seventh of thirty extra congestion passes,
+with no line logged for the last 55 of them, so it has no result. A
+separate route of the same tree with three congestion passes shows why:
 
 ::
 
