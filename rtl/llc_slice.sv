@@ -496,9 +496,12 @@ module llc_slice (
   );
 
   // The central register holds what a read with the edge-3 context gives
-  assert property (@(posedge clk) disable iff (!top_rst_n)
-    down_load |-> (wr_data_centre == ((data_kind == PASS_FILL) ? u_fill_buffer.entry_code[data_fill_entry]
-                                                               : u_write_buffer.slot_data[data_slot])));
+  always @(posedge clk) begin
+    if (top_rst_n && down_load) begin
+      a_down_read : assert (wr_data_centre == ((data_kind == PASS_FILL) ? u_fill_buffer.entry_code[data_fill_entry]
+                                                                        : u_write_buffer.slot_data[data_slot]));
+    end
+  end
 
   // ------------------------------------------------------------------
   // Banks
