@@ -49,9 +49,7 @@ BANK_SDC_SHIFT   := constraints/llc_bank_shift.sdc
 export BANK_SDC_FUNC BANK_SDC_SHIFT
 
 # Layout pictures are drawn without a display
-# Runs repeat exactly only at a fixed thread count. The signed-off bank of
-# run r23 was built at six; at eight its rebuild missed setup by 1.4 ps at
-# SS on four clock gate enables (run r26).
+# The signed-off bank of run r23 was built at six threads
 export BANK_THREADS ?= 6
 OPENROAD         := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(BANK_THREADS)
 OPENROAD_PYTHON  := openroad -no_init -no_splash -exit -threads $(BANK_THREADS) -python

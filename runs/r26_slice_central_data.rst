@@ -43,11 +43,16 @@ failed: slack``:
    setup/func/SS   -0.001371 ns (at least 0), rst_n to u_ecc.u_data_gate.u_icg_2/ENA;
                    4 of 10572 endpoints miss, by 0.003402 ns in all
 
-The signed-off bank of run r23 was built at six threads, and the flow's
-results repeat exactly only at a fixed thread count. The bank flow is now
-pinned at six threads (commit after 0e244fd), and the bank is being built
-again at six. Both slice builds of this run are timed against the views of
-the eight-thread bank (insertion 192.7 ps at SS, 126.0 ps at FF).
+The signed-off bank of run r23 was built at six threads, so the bank flow
+is now pinned at six (commit 50e6202) and the bank was built again at six.
+Its whole sign-off ends the same way, with the same 1.371 ps on the same
+four endpoints, so the thread count is not the cause. Since r23's
+sign-off (commit 665136b) the bank's inputs have changed only by a
+package constant that the bank does not read (``EAST_BANKS``); the cause of
+the 11.8 ps between r23 and this rebuild is not found, and the bank's slack
+stays open in the pending list. Both slice builds of this run are timed
+against the views of the eight-thread bank (insertion 192.7 ps at SS,
+126.0 ps at FF).
 
 Seventh build
 =============
