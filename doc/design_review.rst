@@ -61,6 +61,8 @@ listed in the table below.
    fixed in the specification   the specification is corrected and the design needs no
                                 change of its own
    planned                      the fix lies in a flow stage that has not run yet
+   not needed                   the covering check passed without a change, so no fix was
+                                made
    open                         the fix is not made, or its covering check has not passed
                                 since, for the reason given with the latest figure
    ============================ ==============================================================
@@ -1202,12 +1204,16 @@ The findings are listed in the table below.
        drives them, on the cone of the top's worst tree-stage path of run r25
        (-187.2 ps).
      - minor
-     - None yet. The select bits can be kept out of the fan-out move, or
-       loaded as one-hot copies placed at their storage groups.
+     - None. Should the check fail on a later build, the select bits can be
+       kept out of the fan-out move, or loaded as one-hot copies placed at
+       their storage groups.
      - 3.2, 11.3
      - tree stage of the eighth build of run r26, paths ending at
        ``u_issue.context_stage[2]``
-     - open
+     - not needed: at the tree stage of the eighth build of run r26 (commit
+       0e244fd) no setup path ending at ``u_issue.context_stage[2]`` fails;
+       the two failing endpoints are ``u_issue.pass_valid`` and
+       ``u_ingress_queue.miss_dep``
    * - DR-93
      - Section 4 gives the edge-5 wire as at most about 200 um, but each half
        register was placed halfway between its driver, now the central
