@@ -1123,8 +1123,14 @@ The findings are listed in the table below.
        central register equals the read with the pass context of edge 3.
        With the read planted one edge late (taken with the context of edge
        3), all 12 runs of the bench fail on it. Bench figures unchanged.
-       Setup of the read and of the half registers at global route of the
-       seventh build of run r26
+       Testbench run credits (a slot taken again by the transfer captured at
+       the edge at which its INSTALL releases it, slots 0 to 6 in both
+       halves, every line read back). With the slot released at the
+       INSTALL's issue, the credits run fails on the assertion, and so do
+       the random, collisions, ecc, reset_mesh and reset_ahb runs. Released
+       one edge early, the slot is written at edge 4 and every run passes
+       (section 14.1). Setup of the read and of the half registers at
+       global route of the seventh build of run r26
      - open
    * - DR-88
      - The registered slot choice takes the ``wdat_`` valid from the port, so

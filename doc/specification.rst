@@ -1170,7 +1170,9 @@ runs are listed in the table below. Their results are kept in the runs records.
                   tag parity errors in a clean and a dirty way (``+tag_upset``)
    credits        write-data slot choice after a burst on the initial ``wdat_``
                   credits, after pauses, at the edge that frees a WRITE_ACK's slot
-                  and after a ``rst_n`` pulse, each line read back (section 3.3),
+                  and after a ``rst_n`` pulse, a slot taken again by the transfer
+                  captured at the edge at which its INSTALL releases it (slots 0 to
+                  6, an INSTALL in each half), each line read back (section 3.3),
                   starvation of every output channel, then read and write hits at one
                   per cycle on twelve ``rdat_`` credits returned one edge late
    ahb            registers, error responses, counter reads under a stuck-bit workload,
@@ -1246,6 +1248,21 @@ victim tag compare of that entry never decides the outcome of a read of the
 victim itself. The collisions run checks the compare from the other side,
 with a read of the line whose tag differs from the even victim tag in bit 0
 alone. That read must hit.
+
+The credits run checks the reuse of a slot at its INSTALL's release. Writes
+answered pending hold slots 0 to ``s - 1``, and write miss W takes slot ``s``.
+Counted from the edge that captures W with its data, W's lookup issues at 2,
+its result is in the return register at 9 and its INSTALL issues at 11, so
+the INSTALL's edge 4 falls at 13 and its WRITE_ACK leaves at 19. Five write
+hits follow at one a cycle, and the last transfer is captured at 13. It takes
+the released slot, which is then the lowest free one, and writes it at the
+INSTALL's edge 5. The earlier transfers take higher slots. A slot released at
+the INSTALL's issue would be taken by the transfer captured at the INSTALL's
+edge 2 and written at edge 3, and the assertion of section 4 then fails. A
+release one edge early cannot be seen, because the slot is then written at
+edge 4, after the central down-data register has taken the line at edge 3 and
+as the half register loads it. The line is still right, and the assertion
+compares before that edge.
 
 The collisions run writes line A twice and reads it, with the first write
 missing, and sweeps the second write from one to seven cycles after the first

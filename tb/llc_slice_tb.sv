@@ -2636,6 +2636,108 @@ module llc_slice_tb;
     fresh_cache("slot choice");
   endtask
 
+  // Edges from the capture of a write miss sent with its data into an idle
+  // slice. Its lookup is in the issue register at 2 and its result in the
+  // return register at 9. Its INSTALL issues at 11 and releases the slot
+  // at 13, as the line moves into the half register. The WRITE_ACK leaves
+  // at 19.
+  localparam int INSTALL_RELEASE = 13;
+  localparam int INSTALL_ACK     = 19;
+
+  // Write hits captured in the cycles up to the release
+  localparam int REUSE_STREAM = 5;
+
+  localparam int WEST_BANK [4] = '{0, 1, 6, 7};
+  localparam int EAST_BANK [4] = '{2, 3, 4, 5};
+
+  // A read miss of line X holds its fill, and writes of X sent behind it
+  // are answered pending and keep slots 0 to slot - 1. Write miss W then
+  // takes the given slot, and its INSTALL goes to bank. Write hits follow
+  // at one a cycle, the last one captured at the edge that releases W's
+  // slot, so that this transfer takes the slot and writes it at the next
+  // edge. A slot released one or two edges early would be taken by an
+  // earlier transfer of the stream.
+  task automatic install_reuse(int slot, int bank, int tag_base, line_t stream [$]);
+    line_t held;
+    line_t installed;
+    int    holders [$];
+    int    tickets [$];
+    int    writer;
+    int    release_cycle;
+    int    miss_start;
+    string label;
+
+    label = $sformatf("INSTALL slot reuse: slot %0d, bank %0d", slot, bank);
+    held = make_line((bank + 3) % 8, 56, tag_base);
+    installed = make_line(bank, 57, tag_base + 1);
+
+    // Lower slots held
+    miss_start = mesh.board.miss_log.size();
+    mesh.fill_hold = 1;
+    void'(read_line(held));
+    for (int i = 0; i < slot; i++) begin
+      holders.push_back(write_random(held));
+    end
+    wait_misses(miss_start + 1, 100, label);
+    tick(20);
+    foreach (holders[i]) begin
+      if (mesh.finished(holders[i])) begin
+        fail($sformatf("%s: a write of %h was answered while its fill was held", label, held));
+      end
+    end
+
+    // Write miss, then the stream timed to its INSTALL
+    writer = write_random(installed);
+    foreach (stream[i]) begin
+      tickets.push_back(write_random(stream[i], (i == 0) ? INSTALL_RELEASE - stream.size() : 0));
+    end
+    wait_ticket(writer, 100, label);
+    wait_ticket(tickets[tickets.size() - 1], 100, label);
+
+    if (result(writer).data_cycle != result(writer).accept_cycle) begin
+      fail($sformatf("%s: the data of W was not sent with its request", label));
+    end
+    if (result(writer).response_cycle != result(writer).accept_cycle + INSTALL_ACK) begin
+      fail($sformatf("%s: W acknowledged %0d cycles after its request, expected %0d", label,
+                     result(writer).response_cycle - result(writer).accept_cycle, INSTALL_ACK));
+    end
+    release_cycle = result(writer).accept_cycle + INSTALL_RELEASE;
+    foreach (tickets[i]) begin
+      if (result(tickets[i]).data_cycle != release_cycle - (tickets.size() - 1 - i)) begin
+        fail($sformatf("%s: write data %0d of the stream not captured at its planned edge", label, i));
+      end
+    end
+
+    // Waiting writes replay after the fill, then every line is read back
+    mesh.release_fill(held);
+    mesh.fill_hold = 0;
+    wait_idle(400, label);
+    void'(read_line(held));
+    void'(read_line(installed));
+    foreach (stream[i]) begin
+      void'(read_line(stream[i]));
+    end
+    settle(400, label);
+  endtask
+
+  task automatic case_install_reuse();
+    line_t stream [$];
+
+    for (int i = 0; i < REUSE_STREAM; i++) begin
+      stream.push_back(make_line(HALF_ORDER[i], 58, 2400 + i));
+    end
+    foreach (stream[i]) begin
+      void'(read_line(stream[i]));
+    end
+    settle(400, "INSTALL slot reuse: resident lines");
+
+    for (int slot = 0; slot <= 6; slot++) begin
+      install_reuse(slot, WEST_BANK[slot % 4], 2420 + 4 * slot, stream);
+      install_reuse(slot, EAST_BANK[slot % 4], 2460 + 4 * slot, stream);
+    end
+    fresh_cache("INSTALL slot reuse");
+  endtask
+
   task automatic test_credits();
     line_t warm [$];
     int    tickets [$];
@@ -2657,6 +2759,8 @@ module llc_slice_tb;
 
     case_slot_choice();
     note("credits: write-data slot choice after bursts, pauses, a freed slot and a reset pulse passed");
+    case_install_reuse();
+    note("credits: slots 0 to 6 taken again at their INSTALL's release, in both halves, passed");
     for (int bank = 0; bank < 8; bank++) begin
       for (int i = 0; i < 2; i++) begin
         warm.push_back(make_line(bank, 20 + i, 300 + 2 * bank + i));

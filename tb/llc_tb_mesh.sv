@@ -521,7 +521,7 @@ module llc_tb_mesh
       next_wdat_valid = 1;
       next_wdat_data = data_entry.code;
       wdat_credits--;
-      board.write_data(data_entry.code);
+      board.write_data(data_entry.code, cycle + 1);
     end
   endtask
 

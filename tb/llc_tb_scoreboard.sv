@@ -14,6 +14,7 @@ package llc_tb_scoreboard;
     logic [11:0] id;
     logic [10:0] sig;
     int          accept_cycle;
+    int          data_cycle;
     int          response_cycle;
     int          line_order;
     bit          done;
@@ -159,7 +160,7 @@ package llc_tb_scoreboard;
       accepted++;
     endfunction
 
-    function void write_data(code_t code);
+    function void write_data(code_t code, int cycle);
       int ticket;
       if (data_order.size() == 0) begin
         fail("bench: write data without a write request");
@@ -167,6 +168,7 @@ package llc_tb_scoreboard;
       ticket = data_order.pop_front();
       transactions[ticket].code = code;
       transactions[ticket].has_code = 1;
+      transactions[ticket].data_cycle = cycle;
     endfunction
 
     // ------------------------------------------------------------------
