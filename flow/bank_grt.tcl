@@ -66,8 +66,11 @@ global_route -end_incremental -congestion_report_file $congestion -allow_congest
 # Gate cloning left clones behind long wires with no slew repair after
 # it (r10: 8 pins over the slew limit at SS, 28 at FF), so setup repair
 # clones nothing, and slew is repaired once more after it.
+# The margin covers twice the drop from this estimate to the routed
+# bank's extraction. With 5 ps, the enables of the ECC data clock gates
+# after rst_n read +5.6 ps here and -1.4 ps at sign-off (run r27).
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_gate_cloning
 global_route -start_incremental
 repair_design -slew_margin 20 -max_wire_length 150
 detailed_placement

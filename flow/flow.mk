@@ -49,7 +49,7 @@ BANK_SDC_SHIFT   := constraints/llc_bank_shift.sdc
 export BANK_SDC_FUNC BANK_SDC_SHIFT
 
 # Layout pictures are drawn without a display
-# The signed-off bank of run r23 was built at six threads
+# The signed-off banks of runs r23 and r27 were built at six threads
 export BANK_THREADS ?= 6
 OPENROAD         := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(BANK_THREADS)
 OPENROAD_PYTHON  := openroad -no_init -no_splash -exit -threads $(BANK_THREADS) -python

@@ -13,12 +13,11 @@ path, the fill ECC encoder and a 32-bit AHB-Lite configuration port.
 
 The design is **not signed off**, and no release has been made: release
 1.0 waits for a `make signoff` from a clean checkout that passes at both
-levels. The bank partition `llc_bank` was signed off on the ECO-routed bank
-of run r23 (SIGNOFF PASS, 28 checks, setup +10.4 ps at SS, hold +8.6 ps at
-FF, drc and lvs clean, die area 62,804.5 um2). Built again from the
-committed flow in run r26, at eight threads and at six, it misses setup by
-1.4 ps at SS on four clock gate enables in both, for a cause not yet found,
-so the bank is open again on slack. The
+levels. The bank partition `llc_bank` is signed off on the bank rebuilt
+from the committed flow in run r27 (SIGNOFF PASS, 28 checks, setup +4.0 ps
+at SS, hold +0.9 ps at FF, drc and lvs clean, die area 62,804.5 um2), once
+its global route stage repaired setup to a margin of 15 ps instead of 5 ps.
+Its hold margin is small, and flat timing has not yet confirmed it. The
 slice `llc_slice` is open. Its last whole sign-off is that of run r18, and
 it stays open on slack, electrical, clocks, static drop (listed as a fault
 of the command) and lvs (likewise). Run r24 took the slice to global route
@@ -50,7 +49,7 @@ Each figure names the run record in `runs/` that produced it.
 | Sustained read hits | 1,000 lines per 1,000 cycles | 1,000 | bench `workload`, r19, r23 |
 | Write hits to resident lines | 1,000 per 1,000 cycles | 1,000 | bench `workload`, r19, r23 |
 | Read hits with eight misses held | 1,000 per 1,000 cycles | 1,000; 875 with a ninth miss waiting, as the specification now states (DR-81) | bench `workload`, r19, r23 |
-| Mesh clock, bank | 1.0714 ns at SS, 0.63 V, 100 C | SIGNOFF PASS in r23: setup +10.4 ps at SS, hold +8.6 ps at FF, routed and extracted; rebuilt by make in r26: setup -1.4 ps at SS on 4 endpoints, every other check passing (open) | r23, r26 |
+| Mesh clock, bank | 1.0714 ns at SS, 0.63 V, 100 C | SIGNOFF PASS in r27: setup +4.0 ps at SS, +81.6 ps at TT, hold +0.9 ps at FF, routed and extracted (r26 rebuild: setup -1.4 ps, r23: +10.4 ps) | r23, r26, r27 |
 | Routing and rule decks, bank | no marker | 0 router markers, drc and lvs pass | r23 |
 | Routing and rule decks, slice | no marker | 0 router markers after seven passes; sign-off's routing and drc rule items pass, lvs passes but for n-wells inside the banks that the command reads untapped (listed as its fault; own check: 0 of 16,989 untapped) | r16, r18 |
 | Mesh clock, top | same | whole sign-off of r18: setup -282.1 ps at SS, hold -29.7 ps at FF; r24 global route: -151.3 ps setup, -6.2 ps hold on the router's parasitics; r26 tree stage: -12.0 ps setup (2 endpoints), +9.9 ps hold on placement estimates (open) | r18, r24, r26 |
