@@ -998,6 +998,19 @@ could only stand in the spine away from its straight run. The port cells of
 each channel take a third of the row length in their band below the pins,
 about 30 rows.
 
+The top's cells fill about a tenth of the spine, and global placement packs
+them around its centre, which is also the mouth of the channel between
+banks 5 and 6, where the ``rdat_``, ``miss_`` and ``fill_`` port cells stand.
+There the spine's top rows run out of horizontal capacity, and the router
+takes wires through the edges of the upper banks, where no horizontal layer
+has any. Global placement therefore keeps out of a 60 by 20 um area at the
+top of the spine under that mouth (a soft blockage, removed once the cells
+are placed). Placed against the bank's tree-stage views, a route of three
+congestion passes left 27 overflowing gcells with it and 3,220 without it
+(run r27). The same area at all three upper mouths left 6, but the placer
+then spread the top's cells along the spine and setup fell by about
+200 ps.
+
 The spine's logic is placed without regions. Regions that followed the data
 flow (the queue, the miss table, issue and the down-data register at the
 centre, and the response OR stages of each half at the fork between that

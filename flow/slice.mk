@@ -86,6 +86,17 @@ SLICE_FANOUT_GROUP    := 16
 SLICE_FANOUT_BUFFER   := BUFx6f_ASAP7_75t_L
 # registers placed between their input's driver (0) and their loads (1)
 SLICE_BALANCE_MODULES := u_down_data_centre:0 u_down_data_west:1 u_down_data_east:1
+# Soft blockage at upper channel mouths: half width and depth in um, then
+# the mouths by index from the west. Placed against the bank's tree-stage
+# views in run r27, the flow without it left 3,220 overflowing gcells in a
+# route of three congestion passes, nearly all at the centre mouth (index
+# 1) between banks 5 and 6. A blockage there alone left 27, placed setup
+# at -0.02 ps and the wire 7% shorter; at all three mouths it left 6, but
+# the placer spread the top's cells and setup fell to -204.1 ps.
+SLICE_MOUTH_KEEPOUT   := 30 20 1
+# Routability-driven global placement (1 on, 0 off). Not judged: its trial
+# in run r27 was stopped unfinished.
+SLICE_ROUTABILITY     := 0
 
 # clock trunk estimate
 SLICE_TRUNK_BUFFER    := BUFx16f_ASAP7_75t_SL
@@ -146,7 +157,7 @@ export PLATFORM_DIR SLICE_SDC SLICE_LIBS SLICE_CELL_LEFS SLICE_THREADS
 export SLICE_CHANNEL SLICE_SPINE SLICE_EDGE_X SLICE_EDGE_Y SLICE_HALO
 export SLICE_STRAP_PITCH SLICE_M7_PITCH SLICE_M7_WIDTH SLICE_M7_PAIR SLICE_BANK_M7_PAIR SLICE_M8_PITCH SLICE_BUMP_PITCH SLICE_BUMP_PAD
 export SLICE_PIN_STEP
-export SLICE_DENSITY SLICE_FANOUT_MOVE SLICE_FANOUT_GROUP SLICE_FANOUT_BUFFER SLICE_BALANCE_MODULES SLICE_TRUNK_BUFFER SLICE_TRUNK_PITCH SLICE_TRUNK_WIDTH SLICE_TRUNK_PIN_LIMIT
+export SLICE_DENSITY SLICE_ROUTABILITY SLICE_MOUTH_KEEPOUT SLICE_FANOUT_MOVE SLICE_FANOUT_GROUP SLICE_FANOUT_BUFFER SLICE_BALANCE_MODULES SLICE_TRUNK_BUFFER SLICE_TRUNK_PITCH SLICE_TRUNK_WIDTH SLICE_TRUNK_PIN_LIMIT
 export SLICE_BANK_INSERTION SLICE_LAYER_ADJUSTMENT SLICE_M6_ADJUSTMENT SLICE_NORTH_ADJUSTMENT SLICE_GROUTE_REPAIR SLICE_GROUTE_SETUP SLICE_GROUTE_HOLD SLICE_GROUTE_CRITICAL
 export SLICE_FAST_LIBS SLICE_TYPICAL_LIBS
 export SLICE_FLOW := flow
@@ -240,7 +251,7 @@ $(SLICE_DIR)/2_5_taps.odb: $(SLICE_STAMPS)/taps.sha
 
 # Response merge by spine half, channel guides, spine regions and global
 # placement
-$(eval $(call slice_stamp,gplace,flow/slice_merge.py flow/slice_guides.py flow/slice_regions.py flow/slice_gplace.tcl $(SLICE_COMMON) $(SLICE_DIR)/2_5_taps.odb,$(SLICE_DENSITY) $(SLICE_FANOUT_MOVE) $(SLICE_FANOUT_GROUP) $(SLICE_FANOUT_BUFFER) $(SLICE_BALANCE_MODULES) $(SLICE_REPAIR_DONT_USE) $(SLICE_REGIONS)))
+$(eval $(call slice_stamp,gplace,flow/slice_merge.py flow/slice_guides.py flow/slice_regions.py flow/slice_gplace.tcl $(SLICE_COMMON) $(SLICE_DIR)/2_5_taps.odb,$(SLICE_DENSITY) $(SLICE_ROUTABILITY) $(SLICE_MOUTH_KEEPOUT) $(SLICE_FANOUT_MOVE) $(SLICE_FANOUT_GROUP) $(SLICE_FANOUT_BUFFER) $(SLICE_BALANCE_MODULES) $(SLICE_REPAIR_DONT_USE) $(SLICE_REGIONS)))
 $(SLICE_DIR)/3_1_gplace.odb: $(SLICE_STAMPS)/gplace.sha
 	$(call slice_run,3_1_gplace,$(SLICE_PYTHON) flow/slice_merge.py \
 	  $(SLICE_DIR)/2_5_taps.odb $(SLICE_DIR)/3_1_merge.tmp.odb && \

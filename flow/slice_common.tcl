@@ -112,3 +112,81 @@ proc slice_class_report {file {scene ""}} {
   }
   close $stream
 }
+
+# Routing layers and capacity shares of the global route
+proc slice_route_layers {} {
+  # Signals and clocks on M2 to M7. M8 and M9 carry only supply.
+  # The global router halves the top layer's capacity over the banks, so
+  # M8 joins the router's stack with no capacity at all, and M7 keeps its
+  # full track count. Over the upper banks M7 is the only free layer, and
+  # the mesh wires run straight down it.
+  # Clock wires start at M5, the layer the tree is built for: on M2 and M3
+  # its long branches took three times their planned delay, and with M4
+  # allowed the router put the trunk's spine runs on M4 (run r11: one trunk
+  # stage 114.5 ps against 53.5 ps planned, every bank 120 to 180 ps late in
+  # flat timing). Held to M5 and above, the spine runs went to M6 in a trial
+  # on run r13's tree.
+  set_routing_layers -signal M2-M8 -clock M5-M8
+  # M6 is the spine's widest horizontal layer for the long bank buses;
+  # its supply straps already take a third of its tracks there, so it keeps
+  # more of the rest than the lower layers.
+  set_global_routing_layer_adjustment M2-M5 $::env(SLICE_LAYER_ADJUSTMENT)
+  set_global_routing_layer_adjustment M6 $::env(SLICE_M6_ADJUSTMENT)
+  set_global_routing_layer_adjustment M7 0.0
+  set_global_routing_layer_adjustment M8 1.0
+
+  # North channels
+  # Mesh input wires from pins above the channels between the upper banks
+  # ran about 240 um down M3 in those channels to their port buffers (run
+  # r15: up to 1.15 ns of slew at SS). M3 and M5 keep a fifth of their
+  # capacity there, so most long vertical runs take M7 as they do over the
+  # banks (a trial on the tree of run r15 moved half of them). With no
+  # capacity left, and the banks' edge strips closed as well, the router
+  # ended 30 passes with three gcells over bank 6 overflowing on M6, where
+  # wires moved to M7 had to jog (run r16).
+  set die [[ord::get_db_block] getDieArea]
+  set die_top [ord::dbu_to_microns [$die yMax]]
+  set die_right [ord::dbu_to_microns [$die xMax]]
+  set upper_banks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq "llc_bank" && [$box yMin] > ([$die yMax] / 2)} {
+      lappend upper_banks [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
+                                [ord::dbu_to_microns [$box yMin]]]
+    }
+  }
+  set upper_banks [lsort -real -index 0 $upper_banks]
+  set channel_x [ord::dbu_to_microns [$die xMin]]
+  set channel_bottom [tcl::mathfunc::min {*}[lmap bank $upper_banks {lindex $bank 2}]]
+  foreach bank [concat $upper_banks [list [list $die_right 0 0]]] {
+    lassign $bank bank_left bank_right
+    if {$bank_left > $channel_x} {
+      foreach layer {M3 M5} {
+        set_global_routing_region_adjustment [list $channel_x $channel_bottom $bank_left $die_top] \
+          -layer $layer -adjustment 0.8
+      }
+    }
+    set channel_x $bank_right
+  }
+
+  # North margin
+  # Between the upper banks and the north edge the horizontal layers get no
+  # capacity, so each mesh wire leaves its pin straight down M7 to its port
+  # cells in the spine. In run r18 about 400 input nets jogged up to 45 um
+  # along M4 there to a bank channel and ran down it on M3 (wdat_data[345]
+  # to input911: 1.265 ns of slew at SS).
+  set margin_bottom [tcl::mathfunc::max {*}[lmap bank $upper_banks {
+    expr {[lindex $bank 2] + [ord::dbu_to_microns [[[ord::get_db] findMaster llc_bank] getHeight]]}
+  }]]
+  # SLICE_NORTH_ADJUSTMENT sets that share (0 leaves the margin as it is).
+  # The flow now leaves it at 0: closed, the margin left the router unable to
+  # clear the channel mouth between banks 5 and 6 (run r24, see slice.mk),
+  # and since run r21 the port cells stand right below their pins, so a jog
+  # along the margin gains a net nothing.
+  if {$::env(SLICE_NORTH_ADJUSTMENT) > 0} {
+    foreach layer {M2 M4 M6} {
+      set_global_routing_region_adjustment [list [ord::dbu_to_microns [$die xMin]] $margin_bottom $die_right $die_top] \
+        -layer $layer -adjustment $::env(SLICE_NORTH_ADJUSTMENT)
+    }
+  }
+}

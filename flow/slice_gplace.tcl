@@ -21,8 +21,48 @@ set dbu [$block getDbUnitsPerMicron]
 set enable_net [[[$block findInst u_bank_0] findITerm scan_en] getNet]
 set_dont_touch [get_nets [$enable_net getName]]
 
+# Channel mouths
+# The mesh wires that come down a channel between two upper banks meet
+# the spine's top rows at the channel's mouth, beside the banks' own pins.
+# In run r26 (eighth build) the top's logic gathered around the spine
+# centre, which is the mouth between banks 5 and 6, and a route of three
+# congestion passes left 520 overflowing gcells there. A soft blockage over
+# each chosen upper mouth (SLICE_MOUTH_KEEPOUT: half width and depth in um, then the
+# mouths by index from the west, all if none is given; empty for no
+# blockage) keeps global placement out of it. Later stages may put buffers
+# there, and the blockage goes once the cells are placed.
+set mouths {}
+if {[llength $::env(SLICE_MOUTH_KEEPOUT)]} {
+  set chosen [lassign $::env(SLICE_MOUTH_KEEPOUT) half_width depth]
+  set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+  set upper {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] > $die_middle} {
+      lappend upper [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin]]
+    }
+  }
+  set upper [lsort -integer -index 0 $upper]
+  set index -1
+  foreach west [lrange $upper 0 end-1] east [lrange $upper 1 end] {
+    incr index
+    if {[llength $chosen] && $index ni $chosen} continue
+    set middle [expr {([lindex $west 1] + [lindex $east 0]) / 2}]
+    set top [expr {min([lindex $west 2], [lindex $east 2])}]
+    set box [list [expr {$middle - round($half_width * $dbu)}] [expr {$top - round($depth * $dbu)}] \
+               [expr {$middle + round($half_width * $dbu)}] $top]
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    $blockage setSoft
+    lappend mouths $blockage
+    puts [format "channel mouth: soft blockage %.1f %.1f %.1f %.1f um" {*}[lmap value $box {expr {$value / double($dbu)}}]]
+  }
+}
+
 # Placement
-global_placement -density $::env(SLICE_DENSITY) -timing_driven -pad_left 1 -pad_right 1
+set routability [expr {$::env(SLICE_ROUTABILITY) ? "-routability_driven" : ""}]
+global_placement -density $::env(SLICE_DENSITY) -timing_driven {*}$routability -pad_left 1 -pad_right 1
+foreach blockage $mouths {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Scan enable loads by place
 unset_dont_touch [get_nets [$enable_net getName]]

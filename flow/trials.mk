@@ -35,3 +35,24 @@ trunk-trial:
 	  openroad -no_init -no_splash -exit -threads $(TRUNK_TRIAL_THREADS) flow/trials/trunk_estimate.tcl \
 	  > $(TRUNK_TRIAL_DIR)/estimate.log 2>&1 || { tail -20 $(TRUNK_TRIAL_DIR)/estimate.log; exit 1; }
 	cat $(TRUNK_TRIAL_DIR)/trunk_estimate.rpt
+
+# ======================================================================
+# Short global route
+# ======================================================================
+
+# A few congestion passes on a placed or clock-tree database, to judge a
+# placement change by where it overflows
+GROUTE_TRIAL_DB     ?= $(SLICE_DIR)/3_3_dplace.odb
+GROUTE_TRIAL_NAME   ?= $(notdir $(basename $(GROUTE_TRIAL_DB)))
+GROUTE_TRIAL_PASSES ?= 3
+GROUTE_TRIAL_DIR    := build/trials/groute
+
+.PHONY: groute-trial
+groute-trial:
+	mkdir -p $(GROUTE_TRIAL_DIR)
+	SLICE_IN_DB=$(GROUTE_TRIAL_DB) TRIAL_PASSES=$(GROUTE_TRIAL_PASSES) \
+	  TRIAL_REPORT=$(GROUTE_TRIAL_DIR)/$(GROUTE_TRIAL_NAME).rpt \
+	  $(SLICE_OPENROAD) flow/trials/groute_trial.tcl > $(GROUTE_TRIAL_DIR)/$(GROUTE_TRIAL_NAME).log 2>&1 || \
+	  { tail -20 $(GROUTE_TRIAL_DIR)/$(GROUTE_TRIAL_NAME).log; exit 1; }
+	$(PYTHON) flow/trials/congestion_map.py $(GROUTE_TRIAL_DIR)/$(GROUTE_TRIAL_NAME).rpt \
+	  | tee $(GROUTE_TRIAL_DIR)/$(GROUTE_TRIAL_NAME)_map.txt

@@ -90,7 +90,10 @@ not yet built, and each placement was routed globally with three
 congestion passes by ``make groute-trial`` (``flow/trials/groute_trial.tcl``
 with the flow's layer settings; ``flow/trials/congestion_map.py`` sums the
 overflowing gcells of its report by 50 um square). Setup is at SS on
-ideal clocks after detailed placement.
+ideal clocks after detailed placement. The summary script stops on any line
+of the report that it cannot read; on a report whose usage line was
+altered it exited with an error, as it did on the router's first report,
+whose field names differ from older versions' (it reads both now).
 
 On the first placement (the flow as it was, density 0.45) the route left
 3,220 overflowing gcells, and it shows where the top's cells crowd:
@@ -116,3 +119,69 @@ channel between banks 5 and 6. The spine's top rows there also hold the
 capacity runs out, and the router then takes nets horizontally through the
 edge of banks 5 and 6, where no horizontal layer has any capacity (2,600 of
 the gcells lie at y = 350 to 400 um, inside the banks).
+
+Three remedies were tried against that, each a change of the placement
+stage alone (``flow/slice_gplace.tcl``, settings in ``flow/slice.mk``):
+
+- A soft placement blockage 60 um wide and 20 um deep at the mouth of each
+  channel between the upper banks (``SLICE_MOUTH_KEEPOUT``), taken away
+  once global placement ends, so that later buffers may stand there.
+- A placement density of 0.30 instead of 0.45, which spreads the same cells
+  over more of the spine.
+- The same blockage at the centre mouth alone, between banks 5 and 6.
+
+.. table:: Placements against the bank's tree-stage views, three-pass route
+
+   ============================ ========= ========== ========== ==========
+   Figure                       flow      all three  density    centre
+                                          mouths     0.30       mouth
+   ============================ ========= ========== ========== ==========
+   placed cells                 84,159    86,352     84,469     84,663
+   placed setup, ideal clocks   -7.3 ps   -204.1 ps  +0.9 ps    -0.02 ps
+   placed setup TNS             -7.7 ps   -84.1 ns   0          -0.02 ps
+   overflowing gcells           3,220     6          6,904      27
+   layer overflow (router)      5,045     2,348      11,240     3,198
+   wire length                  4.47 m    4.70 m     4.53 m     4.17 m
+   ============================ ========= ========== ========== ==========
+
+The blockages clear the mouth: six gcells overflow, all in the spine's top
+rows at x = 550 to 750 um, on ``miss_addr`` and ``fill_data`` nets. They
+cost timing, though. Global placement then spread the top's cells over the
+spine from x = 0 to 1,000 um, and 1,325 endpoints miss,
+the worst from the east down-data register (-204.1 ps, 298 endpoints) and
+the issue stage (``pass_tag`` -178.2 ps, ``context_stage`` to the miss
+table's line -164.0 ps) to far banks. The lower density meets setup but
+doubles the overflow: the write buffer then lines the spine's top rows from
+x = 200 to 870 um, under the mesh pins, and the router meets the same wall
+at the centre mouth and at the east one (x = 750 to 850 um).
+
+The blockage at the centre mouth alone keeps both: 27 gcells overflow
+(19 of them in the spine's top rows at the mouth, on ``miss_addr``, whose
+pins stand right beside it), setup misses by 0.02 ps on one endpoint, and
+the wire is 7% shorter than the flow's. This is now the flow's setting
+(``SLICE_MOUTH_KEEPOUT := 30 20 1``). A routability-driven placement
+(``SLICE_ROUTABILITY``) was started as a fourth trial and stopped
+unfinished once the centre blockage had been judged.
+
+.. figure:: img/slice_place_r27.png
+   :width: 100%
+
+   The slice placed with the blockage at the centre mouth, against the
+   bank's tree-stage views: banks, the spine's cells by unit (write buffer
+   blue, fill buffer cyan, miss table red, issue yellow, ingress queue
+   orange, return green, down data violet, other cells grey).
+
+Not done
+========
+
+The first placement of the slice against the routed bank's views, with
+the blockage at both the centre and the other two mouths and a density of
+0.30, and the first routability trial, were lost: ``flow/slice_gplace.tcl``
+was edited while both ran, and the tool reads its script as it goes, so
+both ended with an error after writing a database that no longer followed
+one version of the script. Both were discarded. A placement against the
+routed bank's views with the chosen setting was started afterwards; its
+result is given below if it ended within the session. No clock tree stage,
+full global route or detailed route of the slice was run, so the slice's
+sign-off items, flat timing and the ``tool:`` rows (slice lvs and static
+drop), which need a routed slice, stay as they were in run r18.

@@ -25,8 +25,12 @@ of the command) and lvs (likewise). Run r24 took the slice to global route
 central down-data register (DR-87) and moves every high fan-out driver to
 its loads: the eighth build's tree stage misses setup by 12.0 ps on two
 endpoints (TNS -12.1 ps) and meets hold by 9.9 ps on placement estimates,
-against -228.5 ps for the build before those placement fixes. No slice has
-been routed in detail since r18. Each open item stands in `signoff/pending`
+against -228.5 ps for the build before those placement fixes. Its global
+route had overflowed at the mouth of the channel between banks 5 and 6. In
+run r27 a soft placement blockage at that mouth took a three-pass route of
+the placed slice from 3,220 overflowing gcells to 27, with setup at
+-0.02 ps after placement, judged against the bank's tree-stage views. No
+slice has been routed in detail since r18. Each open item stands in `signoff/pending`
 with its figure and run.
 
 ## RTL freeze
