@@ -1009,7 +1009,9 @@ are placed). Placed against the bank's tree-stage views, a route of three
 congestion passes left 27 overflowing gcells with it and 3,220 without it
 (run r27). The same area at all three upper mouths left 6, but the placer
 then spread the top's cells along the spine and setup fell by about
-200 ps.
+200 ps. Against the routed bank's views the same route still left 736,
+east of the area, under the ``fill_`` port band, so the area is not yet
+final.
 
 The spine's logic is placed without regions. Regions that followed the data
 flow (the queue, the miss table, issue and the down-data register at the

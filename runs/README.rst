@@ -44,7 +44,7 @@ parasitics are placement estimates.
    r25   llc_slice clock tree       -148.6    -40600  +9.9     n/a        n/a    1,139.50 x 583.16 um r25_slice_fanout.rst
    r26   llc_slice clock tree       -12.0     -12     +9.9     n/a        n/a    1,139.50 x 583.16 um r26_slice_central_data.rst
    r27   llc_bank  GDS, sign-off    +4.0      0       +0.9     0          0      272.376 x 230.58 um  r27_bank_margin_mouth.rst
-   r27   llc_slice placement        -0.02     -0.02   n/a      27 gcells  n/a    1,139.50 x 583.16 um r27_bank_margin_mouth.rst
+   r27   llc_slice placement        +0.09     0       n/a      736 gcells n/a    1,139.50 x 583.16 um r27_bank_margin_mouth.rst
    ===== ========= ================ ========= ======= ======== ========== ====== ==================== =====================================
 
 Hold before the clock tree is not judged. The bank's overflow comes from a
@@ -92,6 +92,5 @@ was lost with the machine that ran it. The slice of r26 is timed the same way as
 r25, in its eighth build, against the views of a bank rebuilt at eight
 threads. The bank of r27 is timed by its whole sign-off, which passes. The slice
 of r27 is timed after detailed placement on ideal clocks against the
-bank's tree-stage views, with the blockage at the centre mouth; its
-overflow is the count of overflowing gcells of a route with three
-congestion passes.
+bank of r27, with the blockage at the centre mouth; its overflow is the
+count of overflowing gcells of a route with three congestion passes.

@@ -163,25 +163,59 @@ the wire is 7% shorter than the flow's. This is now the flow's setting
 (``SLICE_ROUTABILITY``) was started as a fourth trial and stopped
 unfinished once the centre blockage had been judged.
 
-.. figure:: img/slice_place_r27.png
+.. figure:: img/slice_place_early_r27.png
    :width: 100%
 
    The slice placed with the blockage at the centre mouth, against the
-   bank's tree-stage views: banks, the spine's cells by unit (write buffer
-   blue, fill buffer cyan, miss table red, issue yellow, ingress queue
-   orange, return green, down data violet, other cells grey).
+   bank's tree-stage views (colours as below).
+
+Against the routed bank
+=======================
+
+The slice was then placed from the committed flow (commit fde8f3f, the
+blockage at the centre mouth) against the views of the bank signed off
+above. It meets setup after placement (+0.09 ps, 84,223 cells), but the
+same three-pass route leaves 736 overflowing gcells, still at the mouth
+and east of it:
+
+::
+
+   736 overflowing gcells, total overflow 788, horizontal 730, vertical 6
+            x (um)          y (um)  gcells  overflow  no capacity
+       550-600         350-400         421       450          421
+       600-650         350-400         157       157          157
+       550-600         300-350          81        96           10
+       600-650         300-350          25        32            0
+   nets by bus (gcells named):
+      479  fill_data
+      120  miss_addr
+       73  rdat_data
+       35  fill_id
+
+No placement without the blockage was made against these views, so the
+blockage's gain there is not measured. The overflow now lies mostly east of
+the blocked area (x = 539.7 to 599.7 um), under the ``fill_`` pins (from
+590.5 um) and the fill buffer below them. The next step is to widen the
+area eastward over the ``miss_`` and ``fill_`` port bands and judge it by the
+same route; the full global route waits for a count near zero.
+
+.. figure:: img/slice_place_r27.png
+   :width: 100%
+
+   The slice placed from commit fde8f3f against the routed bank's views:
+   banks, the spine's cells by unit (write buffer blue, fill buffer cyan,
+   miss table red, issue yellow, ingress queue orange, return green, down
+   data violet, other cells grey).
 
 Not done
 ========
 
 The first placement of the slice against the routed bank's views, with
-the blockage at both the centre and the other two mouths and a density of
-0.30, and the first routability trial, were lost: ``flow/slice_gplace.tcl``
-was edited while both ran, and the tool reads its script as it goes, so
-both ended with an error after writing a database that no longer followed
-one version of the script. Both were discarded. A placement against the
-routed bank's views with the chosen setting was started afterwards; its
-result is given below if it ended within the session. No clock tree stage,
-full global route or detailed route of the slice was run, so the slice's
-sign-off items, flat timing and the ``tool:`` rows (slice lvs and static
-drop), which need a routed slice, stay as they were in run r18.
+the blockage at all three mouths and a density of 0.30, and the first
+routability trial, were lost: ``flow/slice_gplace.tcl`` was edited while
+both ran, and the tool reads its script as it goes, so both ended with an
+error after writing a database that no longer followed one version of the
+script. Both were discarded. No clock tree stage, full global route or
+detailed route of the slice was run, so the slice's sign-off items, flat
+timing and the ``tool:`` rows (slice lvs and static drop), which need a
+routed slice, stay as they were in run r18.

@@ -28,9 +28,11 @@ endpoints (TNS -12.1 ps) and meets hold by 9.9 ps on placement estimates,
 against -228.5 ps for the build before those placement fixes. Its global
 route had overflowed at the mouth of the channel between banks 5 and 6. In
 run r27 a soft placement blockage at that mouth took a three-pass route of
-the placed slice from 3,220 overflowing gcells to 27, with setup at
--0.02 ps after placement, judged against the bank's tree-stage views. No
-slice has been routed in detail since r18. Each open item stands in `signoff/pending`
+the placed slice from 3,220 overflowing gcells to 27 against the bank's
+tree-stage views. Against the signed-off bank the placed slice meets setup
+(+0.09 ps on ideal clocks), but the same route still leaves 736, east of
+the blocked area, so the global route stays open. No slice has been routed
+in detail since r18. Each open item stands in `signoff/pending`
 with its figure and run.
 
 ## RTL freeze
