@@ -147,6 +147,7 @@ module llc_bank
   // ------------------------------------------------------------------
 
   logic             line_pending;
+  logic             table_full;
   logic             reserve;
   logic [WAY_W-1:0] reserve_way;
   logic             reserve_dirty;
@@ -163,7 +164,8 @@ module llc_bank
     .reserve_way        (reserve_way),
     .reserve_dirty      (reserve_dirty),
     .reserve_victim_tag (victim_tag),
-    .line_pending       (line_pending)
+    .line_pending       (line_pending),
+    .table_full         (table_full)
   );
 
   // ------------------------------------------------------------------
@@ -230,6 +232,7 @@ module llc_bank
     .tag_equal          (tag_equal),
     .tag_parity_error   (tag_parity_error),
     .line_pending       (line_pending),
+    .table_full         (table_full),
     .predicted_estimate (predicted_estimate),
     .victim_tag         (victim_tag),
     .farthest_way       (farthest_way),

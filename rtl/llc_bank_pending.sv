@@ -21,7 +21,8 @@ module llc_bank_pending
   input  logic             reserve_dirty,
   input  logic [TAG_W-1:0] reserve_victim_tag,
 
-  output logic             line_pending
+  output logic             line_pending,
+  output logic             table_full
 );
 
   localparam int ENTRIES = 8;
@@ -51,7 +52,6 @@ module llc_bank_pending
 
   logic [ENTRIES-1:0] line_match;
   logic [ENTRIES-1:0] way_match;
-  logic               table_full;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_match
     logic set_match;
@@ -61,9 +61,10 @@ module llc_bank_pending
     assign way_match[e]  = set_match & (entry_way[e] == s4_way);
   end
 
-  // A full table leaves no way to reserve
+  // A full table leaves no way to reserve: it holds back a miss, never a
+  // hit, so it goes out apart from the line match
   assign table_full   = &entry_valid;
-  assign line_pending = lookup & (|line_match | table_full);
+  assign line_pending = lookup & |line_match;
 
   // ------------------------------------------------------------------
   // Update at edge 5

@@ -30,6 +30,7 @@ module llc_bank_way_state
   input  logic [WAYS-1:0]  tag_equal,
   input  logic [WAYS-1:0]  tag_parity_error,
   input  logic             line_pending,
+  input  logic             table_full,
   input  logic [4:0]       predicted_estimate,
   input  logic [TAG_W-1:0] victim_tag,
   output logic [WAYS-1:0]  farthest_way,
@@ -252,9 +253,11 @@ module llc_bank_way_state
 
   // A miss without leave to allocate changes nothing and answers pending,
   // so it neither ages the set nor reaches the sampler before its replay.
+  // A full pending table holds back a miss alone, since a hit reserves
+  // nothing.
   assign all_reserved = &(~current.valid & current.dirty);
   assign held         = line_pending | all_reserved;
-  assign pending      = lookup & (held | ~(hit | s4_allocate));
+  assign pending      = lookup & (held | ~(hit | (s4_allocate & ~table_full)));
   assign demand       = lookup & ~pending;
 
   // Free ways and ways with a failing tag come first

@@ -124,7 +124,12 @@ package llc_pkg;
     fixed = data;
     result.corrected = 1'b0;
     result.uncorrected = 1'b0;
-    if (parity) begin
+    // Odd parity with a syndrome that names a codeword position (0 to
+    // 71) is a single error; above 71 no position exists, so the word
+    // holds three or more errors and is uncorrectable.
+    if (parity && (syndrome > 7'd71)) begin
+      result.uncorrected = 1'b1;
+    end else if (parity) begin
       result.corrected = 1'b1;
       for (int unsigned i = 0; i < 64; i++) begin
         if (syndrome == ECC_POSITION[7*i +: 7]) begin
