@@ -17,6 +17,7 @@
     "rtl/llc_bank_ecc.sv",
     "rtl/llc_bank.sv",
     "rtl/llc_sync_2ff.sv",
+    "rtl/llc_sync_2ff_reset.sv",
     "rtl/llc_reset_sync.sv",
     "rtl/llc_reset_ctrl.sv",
     "rtl/llc_ingress_queue.sv",

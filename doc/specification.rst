@@ -68,8 +68,8 @@ units are listed in the table below.
    ===================== ============================================================================ =======
 
 SRAMs, clock gates and synchronizers are used only through the wrappers
-``llc_clock_gate``, ``llc_sync_2ff`` and ``llc_reset_sync`` and the bank's SRAM
-wrappers. The wide data registers and buffer entries are clock gated by their
+``llc_clock_gate``, ``llc_sync_2ff``, ``llc_sync_2ff_reset`` and
+``llc_reset_sync`` and the bank's SRAM wrappers. The wide data registers and buffer entries are clock gated by their
 load enables.
 
 2.2 Bank
@@ -738,7 +738,7 @@ The crossings between ``clk`` and ``hclk`` are listed in the table below.
    ============================ ============ ============ ==============================================
    ``rst_n`` release            port         clk          reset synchronizer, bypassed by ``test_mode``
    snapshot request             hclk         clk          level, two-flop synchronizer
-   snapshot acknowledge         clk          hclk         level, two-flop synchronizer
+   snapshot acknowledge         clk          hclk         level, two-flop synchronizer reset by ``hresetn``
    counter and log snapshot     clk          hclk         hold registers, loaded by the acknowledge
    ERR_CLEAR request and ack    both         both         second level handshake
    STATUS.MESH_RESET            clk, port    hclk         two-flop synchronizer of the ready flag and ``rst_n``
@@ -752,7 +752,10 @@ each direction, about four ``hclk`` cycles. A counter change therefore reaches
 its shadow within about eight ``hclk`` cycles, inside the 16 that the interface
 allows. The hold registers are not reset and are not loaded until the mesh
 domain has finished initialization, so the shadows keep their last values while
-STATUS.MESH_RESET is 1. The ERR_CLEAR handshake is four-phase, so that a reset
+STATUS.MESH_RESET is 1. The shadows are loaded only while STATUS.MESH_RESET is
+0, and ``hresetn`` resets the acknowledge synchronizer, because until ``clk``
+has run under ``rst_n`` the acknowledge and the hold registers keep their
+power-up values. The ERR_CLEAR handshake is four-phase, so that a reset
 of either domain alone cannot produce a clear. Every crossing path keeps a
 maximum delay of one ``clk`` period with clock latency ignored, and has no hold
 check. No crossing is a full false path.
@@ -1192,11 +1195,16 @@ runs are listed in the table below. Their results are kept in the runs records.
                   per cycle on twelve ``rdat_`` credits returned one edge late
    ahb            registers, error responses, counter reads under a stuck-bit workload,
                   UE_COUNT after 16,400 uncorrectable reads (carry into bit 14)
-   reset_mesh     ``rst_n`` alone in mid-traffic and as a one-cycle pulse, AHB reads
-                  during it, a request in the cycle after the first ``req_credit``,
-                  a reset with ``test_mode`` high (synchronizer bypassed)
-   reset_ahb      ``hresetn`` alone in mid-traffic, a transfer in the first cycle after
-                  release
+   reset_mesh     power-up with ``hresetn`` released 200 ns before ``clk`` starts and the
+                  ECC registers read until ``rst_n`` rises, ``rst_n`` alone in
+                  mid-traffic and as a one-cycle pulse, AHB reads during it, a request
+                  in the cycle after the first ``req_credit``, a two-cycle pulse after a
+                  corrected error with the ECC registers and STATUS read back to back
+                  until STATUS reads 0, a reset with ``test_mode`` high (synchronizer
+                  bypassed)
+   reset_ahb      power-up with ``hresetn`` low at one ``hclk`` edge and the ECC registers
+                  read while ``rst_n`` is low, ``hresetn`` alone in mid-traffic, a
+                  transfer in the first cycle after release
    replace        serialized vectors ``tests/cases/replace_*.vec`` against the model,
                   including the sampler's access count across 16 to 17 (``replace_clock``),
                   then directed victim checks in every bank: reserved ways beside the
@@ -1205,6 +1213,10 @@ runs are listed in the table below. Their results are kept in the runs records.
                   five entries of set 48, and the aged-out bit of its fifth entry
                   across the wrap of the access count
    ============== ==========================================================================
+
+The power-up cases of reset_mesh and reset_ahb expect the ECC registers to
+read 0 once ``hresetn`` has acted. A fault there shows only when the registers
+start at values other than the simulator's zeros, as in the gate-level runs.
 
 No port sequence makes a tag parity error, because every slot is written with
 its parity. The tag macro's simulation model therefore takes ``+tag_upset=T``,

@@ -42,12 +42,14 @@ module llc_shadow_sync (
     .q   (snap_request_sync)
   );
 
-  assign snap_capture = rst_n & (snap_request_sync != snap_ack);
+  // Neither moves before the mesh domain is ready, so the hold registers
+  // keep the counts from before a mesh reset until initialization ends
+  assign snap_capture = mesh_ready & (snap_request_sync != snap_ack);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snap_ack <= 1'b0;
-    end else begin
+    end else if (mesh_ready) begin
       snap_ack <= snap_request_sync;
     end
   end
@@ -66,15 +68,18 @@ module llc_shadow_sync (
   logic snap_ack_sync;
   logic snap_take;
 
-  llc_sync_2ff u_snap_ack_sync (
-    .clk (hclk),
-    .d   (snap_ack),
-    .q   (snap_ack_sync)
+  llc_sync_2ff_reset u_snap_ack_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (snap_ack),
+    .q     (snap_ack_sync)
   );
 
-  // The request starts at 1, so the first shadow load waits for a
-  // snapshot taken after the mesh side has left reset.
-  assign snap_take = (snap_ack_sync == snap_request);
+  // The request starts at 1 and the synchronizer at 0, so the first
+  // shadow load waits for a snapshot of the ready mesh domain. No load
+  // while MESH_RESET is 1, since clk may not yet run then and snap_ack
+  // and the hold registers still hold their power-up values.
+  assign snap_take = ~mesh_reset & (snap_ack_sync == snap_request);
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin

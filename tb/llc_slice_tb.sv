@@ -35,6 +35,9 @@ module llc_slice_tb;
   logic hresetn;
   logic test_mode = 0;
 
+  // A power-up test holds the mesh clock low until the clock arrives
+  bit   clk_running = 1;
+
   // Registers start at any value in gate-level runs, so the design's own
   // assertions are armed only once the power-on reset has reached them all
   initial begin
@@ -47,7 +50,9 @@ module llc_slice_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      if (clk_running) begin
+        clk = ~clk;
+      end
     end
   end
 
@@ -390,6 +395,46 @@ module llc_slice_tb;
     wait_ready("power-on");
   endtask
 
+  // Power-up with hresetn low at the first hclk edge alone, and the
+  // registers read while rst_n is still low
+  task automatic power_on_short_ahb_reset(string label);
+    rst_n = 0;
+    ahb.release_reset();
+    repeat (3) begin
+      expect_power_up_registers(label);
+    end
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1;
+    wait_ready(label);
+  endtask
+
+  // Power-up with the mesh clock late: hresetn low for four hclk edges
+  // and released 200 ns before clk starts, and the registers read from
+  // then until rst_n rises
+  task automatic power_on_late_clock(string label);
+    clk_running = 0;
+    rst_n = 0;
+    repeat (3) @(posedge hclk);
+    ahb.release_reset();
+    fork
+      begin
+        #200;
+        clk_running = 1;
+      end
+    join_none
+    while (!clk_running) begin
+      expect_power_up_registers(label);
+    end
+    repeat (2) begin
+      expect_power_up_registers(label);
+    end
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1;
+    wait_ready(label);
+  endtask
+
   // rst_n is asserted and released away from the clock edges
   task automatic assert_mesh_reset();
     @(posedge clk);
@@ -448,6 +493,35 @@ module llc_slice_tb;
     ahb.write_okay(REG_ERR_CLEAR, 32'h1);
     expect_counters(0, 0, label);
     expect_register(REG_ERR_LOG, 0, LOG_FIELDS, label);
+  endtask
+
+  // CE_COUNT, UE_COUNT and ERR_LOG, then STATUS, back to back
+  task automatic read_error_registers(output logic [31:0] value [3], output logic [31:0] status);
+    ahb.read_okay(REG_CE_COUNT, value[0]);
+    ahb.read_okay(REG_UE_COUNT, value[1]);
+    ahb.read_okay(REG_ERR_LOG, value[2]);
+    ahb.read_okay(REG_STATUS, status);
+  endtask
+
+  function automatic string error_register_name(int index);
+    return index == 0 ? "CE_COUNT" : index == 1 ? "UE_COUNT" : "ERR_LOG";
+  endfunction
+
+  // Once hresetn has acted at power-up, the shadows read 0 for as long
+  // as the mesh domain is in reset
+  task automatic expect_power_up_registers(string label);
+    logic [31:0] value [3];
+    logic [31:0] status;
+    read_error_registers(value, status);
+    if (status != 1) begin
+      fail($sformatf("%s: STATUS reads %h while rst_n is low, expected 1", label, status));
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (value[i] != 0) begin
+        fail($sformatf("%s: %s reads %h after hresetn with the mesh domain in reset, expected 0",
+                       label, error_register_name(i), value[i]));
+      end
+    end
   endtask
 
   task automatic expect_error_response(bit is_write, logic [7:0] address, string label);
@@ -3263,6 +3337,69 @@ module llc_slice_tb;
     traffic_pause = 0;
   endtask
 
+  // One corrected error counted, then rst_n low for two clk cycles with
+  // the registers read back to back. They keep their values from before
+  // the reset until STATUS reads 0.
+  task automatic mesh_reset_shadows(line_t line, string label);
+    logic [31:0] saved [3];
+    logic [31:0] value [3];
+    logic [31:0] status;
+    int          rounds;
+    int          held;
+
+    traffic_pause = 1;
+    wait_idle(2000, label);
+    void'(write_code(line, flip(encode_line(line_data(32'h5AD0_0000)), data_bit(5, 21))));
+    void'(read_line(line));
+    wait_idle(300, label);
+    hclk_cycles(24);
+    read_error_registers(saved, status);
+    if (saved[0] == 0 || !saved[2][31] || status != 0) begin
+      fail($sformatf("%s: CE_COUNT %0d, ERR_LOG %h and STATUS %0d before the reset, expected a logged error",
+                     label, saved[0], saved[2], status));
+    end
+
+    fork
+      begin
+        @(posedge clk);
+        #(period_ns * 0.61);
+        rst_n = 0;
+        #(2 * period_ns);
+        rst_n = 1;
+      end
+    join_none
+    note($sformatf("%s: rst_n low for two cycles", label));
+
+    // The last round may have read past the fall of MESH_RESET
+    rounds = 0;
+    held = 0;
+    forever begin
+      read_error_registers(value, status);
+      if (status == 0 && held > 0) begin
+        break;
+      end
+      if (status == 1) begin
+        held++;
+      end
+      for (int i = 0; i < 3; i++) begin
+        if (value[i] != saved[i]) begin
+          fail($sformatf("%s: %s reads %h during the mesh reset (STATUS %0d), expected %h from before it",
+                         label, error_register_name(i), value[i], status, saved[i]));
+        end
+      end
+      rounds++;
+      if (rounds > 20) begin
+        fail($sformatf("%s: STATUS still reads %0d after %0d rounds of reads", label, status, rounds));
+      end
+    end
+    note($sformatf("%s: %0d rounds of reads with STATUS at 1", label, held));
+
+    wait_ready(label);
+    expect_counters(0, 0, $sformatf("%s counters cleared", label));
+    expect_register(REG_ERR_LOG, 0, '1, $sformatf("%s ERR_LOG cleared", label));
+    traffic_pause = 0;
+  endtask
+
   task automatic test_reset_mesh();
     watchdog_cycles = 20000;
     mesh.set_credits(RDAT, 14, 1, 4);
@@ -3274,7 +3411,7 @@ module llc_slice_tb;
     mesh.wb_max = 40;
     mesh.data_gap_max = 4;
     single_error_percent = 5;
-    power_on();
+    power_on_late_clock("reset_mesh power-up");
 
     build_pool(700, 18, 0);
     fork
@@ -3287,6 +3424,8 @@ module llc_slice_tb;
     tick(1500);
     mesh_reset_pulse(pool[150], "reset_mesh pulse");
     tick(1500);
+    mesh_reset_shadows(make_line(6, 50, 900), "reset_mesh shadows");
+    tick(1000);
     mesh_reset_test_mode(pool[200], "reset_mesh test mode");
     tick(1000);
     traffic_on = 0;
@@ -3336,7 +3475,7 @@ module llc_slice_tb;
     mesh.fill_min = 3;
     mesh.fill_max = 40;
     mesh.data_gap_max = 3;
-    power_on();
+    power_on_short_ahb_reset("reset_ahb power-up");
 
     // Eight corrected reads, and no further errors from the traffic
     for (int i = 0; i < 4; i++) begin
