@@ -224,26 +224,27 @@ cycles.
    4     slice releases its mesh domain                                          second rising edge after the rise
    5     each bank writes its way state and predictor words, one set a cycle     64 cycles
    6     every bank shows ``init_done`` low and then high                        after step 5
-   7     slice gives 8 ``req_``, 12 ``wdat_`` and 4 ``fill_`` credits            one pulse a cycle on each channel
+   7     slice gives 8 ``req_``, 12 ``wdat_`` and 4 ``fill_`` credits            first pulse launched at the 71st rising
+                                                                                 edge after the rise (69th with
+                                                                                 ``test_mode`` high), then one pulse a
+                                                                                 cycle on each channel
    8     mesh stop gives its ``rdat_``, ``miss_`` and ``wb_`` credits            after the first ``req_credit`` pulse
    9     first request                                                           cycle after the first ``req_credit``
    ===== ======================================================================= ==========================================
 
-The first credit leaves a little more than 64 cycles after the release. From
-step 2 to step 4 the slice ignores every input transfer and credit pulse. The
-mesh stop sends nothing while ``rst_n`` is low, and disregards what the slice
-drives until four cycles after the fall, even if ``rst_n`` has risen by then.
-Every reset gives exactly one set of initial credits, however short the pulse,
-because the top waits to see each bank's ``init_done`` low before it counts
-the banks as initialized. The cache is empty afterwards, and the ECC counters
-and log are cleared.
+From step 2 to step 4 the slice ignores every input transfer and credit pulse.
+The mesh stop sends nothing while ``rst_n`` is low, and disregards what the
+slice drives until four cycles after the fall, even if ``rst_n`` has risen by
+then. Every reset gives exactly one set of initial credits, however short the
+pulse, because the top waits to see each bank's ``init_done`` low before it
+counts the banks as initialized. The cache is empty afterwards, and the ECC
+counters and log are cleared.
 
 Fills that were outstanding at the reset must be discarded by the memory path
 and never reach ``fill_``. A ``wb_`` transfer that the mesh stop has accepted
-must still reach memory. A mesh reset alone leaves the AHB side running.
-STATUS.MESH_RESET reads 1 from within a few ``hclk`` cycles of the fall until
-step 6, and the counters follow their cleared values within 16 ``hclk`` cycles
-after it returns to 0.
+must still reach memory. A mesh reset alone leaves the AHB side running, and
+STATUS.MESH_RESET and the ECC counters follow it as given in *Grenadine LLC
+slice: interface*, section 6.1.
 
 5.2 AHB reset ``hresetn``
 -------------------------

@@ -116,7 +116,8 @@ from west to east along the north edge.
    req_valid        in    1       request transfer
    req_op           in    1       0 read line, 1 write line
    req_addr         in    44      byte address, ``[5:0]`` ignored
-   req_id           in    12      transaction ID, returned on ``rdat_id``
+   req_id           in    12      transaction ID, returned unchanged on ``rdat_id``; the slice
+                                  places no rule on its value
    req_sig          in    11      hashed PC signature of the requesting instruction
    req_credit       out   1       credit return, ingress queue
    wdat_valid       in    1       write-data transfer
@@ -174,14 +175,14 @@ The values of ``rdat_status`` are listed in the table below.
    ======= ============= ==================================================================
    0       OKAY          read data, no error
    1       CORRECTED     read data, one or more words had a single-bit error, corrected
-   2       UNCORRECTED   read data, a word had a double-bit error or the line is poisoned
+   2       UNCORRECTED   read data, a word was uncorrectable or the line is poisoned
    3       WRITE_ACK     the write is complete, ``rdat_data`` is zero
    ======= ============= ==================================================================
 
-Data with status UNCORRECTED is the stored data without correction of the
-failing words. A line with both a corrected and an uncorrectable word is
-returned with status UNCORRECTED. A line that holds an uncorrectable word
-leaves on ``wb_`` with ``wb_poison`` high.
+A line with both a corrected and an uncorrectable word is returned with status
+UNCORRECTED. A line that holds an uncorrectable word leaves on ``wb_`` with
+``wb_poison`` high. On ``rdat_`` and on ``wb_``, such a line carries its
+single-bit errors corrected and its uncorrectable words as stored.
 
 3.5 Misses, fills and writebacks
 --------------------------------
@@ -222,7 +223,8 @@ the table below.
    s             p      Outcome
    ============= ====== ==================================================
    0             0      no error
-   any           1      single error at position ``s`` (``c[7]`` when s is 0), corrected
+   0 to 71       1      single error at position ``s`` (``c[7]`` when s is 0), corrected
+   72 to 127     1      three or more errors, uncorrectable
    not 0         0      double error, uncorrectable
    ============= ====== ==================================================
 
@@ -257,15 +259,17 @@ so a narrower access acts on the whole word.
 
 Every transfer finishes without wait states, except an ERROR response, which
 takes the usual two cycles. A transfer with ``ahb_haddr[1:0]`` not zero, or to
-an address that no register uses, gets an ERROR response.
+an address that no register uses, gets an ERROR response. A transfer that gets
+an ERROR response has no effect (an unaligned write to SCRATCH, for example).
 
 4.2 Registers
 -------------
 
 The registers are listed in the table below. Counters saturate at their
 largest value. Fields in the ``clk`` domain are read through ``hclk`` shadow
-copies, which follow the mesh side within 16 ``hclk`` cycles, so an AHB read
-never waits on the mesh clock.
+copies, so an AHB read never waits on the mesh clock. A change in ``clk`` is
+returned by every read whose data phase ends 16 ``hclk`` cycles or more after
+it, unless a reset comes between (section 6).
 
 .. table:: Register map
 
@@ -288,10 +292,11 @@ in UE_COUNT and is logged as uncorrectable. A tag parity error is logged with
 every lookup that meets it, so a lookup answered pending (or missed without a
 miss ID, section 5.5) and then replayed counts it twice.
 
-While MESH_RESET is 1, a write to ERR_CLEAR gets an ERROR response and has no
-effect. Other accesses complete normally. Reads of STATUS, SCRATCH and of a
-write-only register return zero where no field is defined. A write to a
-read-only register completes with OKAY and has no effect.
+A write of 1 to ERR_CLEAR takes effect within 12 ``hclk`` cycles after its data
+phase and clears what was counted until then. While MESH_RESET is 1, a write
+to ERR_CLEAR gets an ERROR response. Other accesses complete normally. Every
+register reads zero in bits that hold no field, and ERR_CLEAR reads zero. A
+write to a read-only register completes with OKAY and has no effect.
 
 5 Bank partition
 ================
@@ -533,7 +538,8 @@ set of initial credits, however short the pulse. The cache is empty after a
 mesh reset, and the ECC counters and log are cleared.
 
 A mesh reset alone leaves the AHB side running. STATUS.MESH_RESET reads 1 from
-within a few ``hclk`` cycles of the reset until initialization has finished.
+within four ``hclk`` cycles after ``rst_n`` falls, and reads 0 again within
+four ``hclk`` cycles after the first ``req_credit`` pulse.
 While it reads 1, CE_COUNT, UE_COUNT and ERR_LOG return their last values from
 before the reset. They follow the cleared counters within 16 ``hclk`` cycles
 of MESH_RESET returning to 0.
@@ -541,11 +547,11 @@ of MESH_RESET returning to 0.
 6.2 AHB reset ``hresetn``
 -------------------------
 
-``hresetn`` resets the AHB slave, SCRATCH and the shadow copies, and is used
-directly in the ``hclk`` domain, so a transfer in the first cycle after its
-release is served. The reset is synchronous, so ``ahb_hreadyout`` is 1 and
-``ahb_hresp`` is OKAY from the first ``hclk`` edge at which ``hresetn`` is
-low until its release. An AHB reset alone leaves the mesh side, the cache
+``hresetn`` resets the AHB slave and sets SCRATCH and the shadow copies to 0.
+It is used directly in the ``hclk`` domain, so a transfer in the first cycle
+after its release is served. The reset is synchronous, so ``ahb_hreadyout`` is
+1 and ``ahb_hresp`` is OKAY from the first ``hclk`` edge at which ``hresetn``
+is low until its release. An AHB reset alone leaves the mesh side, the cache
 contents and the ECC counters unchanged. The shadow copies show the counters
 again within 16 ``hclk`` cycles of the release.
 

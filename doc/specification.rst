@@ -164,6 +164,9 @@ highest priority first.
    new LOOKUP        oldest queue entry without hazard bits, write data in     ``rdat_`` credit, free miss table entry, a free miss ID where section 5.6 allows
    ================= ========================================================= ==========================================
 
+Among ready passes of one kind, and among misses waiting for a ``miss_``
+credit, the oldest miss table entry goes first.
+
 No pass goes to a bank in the cycle after a FILL or INSTALL to that bank,
 because that slot belongs to the tag write (section 5.2). Passes to other banks
 may issue in that cycle. A LOOKUP returns its ``rdat_`` credit to the counter
@@ -204,7 +207,7 @@ interface*, section 3.1).
    miss table          16      8 for a hit  one lookup per cycle with eight misses and no waiting request
    ``rdat_`` credits   12      12           one response per cycle
    write-data buffer   12      12           one write per cycle
-   fill buffer         4       about 14     about two fills in seven cycles
+   fill buffer         4       about 14     at least two fills in seven cycles
    =================== ======= ============ ===================================================
 
 The miss table loop runs from the issue at edge 2 to the hit seen in the return
@@ -628,13 +631,11 @@ XORed into every check byte. The down bus therefore carries a 576-bit codeword
 for writes and fills alike.
 
 The data unit decodes and corrects the eight words of a line at edge 8 and
-raises ``rsp_corrected``, ``rsp_uncorrected`` or both. A read returns the
-corrected line, with status CORRECTED when a word was corrected, or the stored
-line with status UNCORRECTED when a word could not be. UNCORRECTED takes
-priority when both flags are set. An EVICT sends the corrected line on ``wb_``
-with ``wb_poison`` set when a word was uncorrectable, so an error never turns
-into good data in memory. The arrays are not scrubbed. A corrected word stays
-wrong in its macro until the line is written again or replaced.
+raises ``rsp_corrected``, ``rsp_uncorrected`` or both. A read returns the line
+on ``rdat_``, and an EVICT sends it on ``wb_``, with the data, status and
+poison given in *Grenadine LLC slice: interface*, section 3.4, so an error
+never turns into good data in memory. The arrays are not scrubbed. A corrected
+word stays wrong in its macro until the line is written again or replaced.
 
 A tag slot carries a parity bit over its 29 tag bits, and the check covers all
 32 bits of the slot. A way whose tag fails its parity never hits and is
@@ -667,8 +668,8 @@ word to ``8'h80`` in each byte, one set per cycle for 64 cycles, and then
 raises ``init_done``. Tag, data and check macros need no initialization,
 because an invalid way is never read. Once all eight banks show ``init_done``,
 the top gives its initial credits (8 on ``req_``, 12 on ``wdat_`` and 4 on
-``fill_``) as one pulse per cycle on each channel. The first credit therefore
-leaves a little more than 64 cycles after release.
+``fill_``) as one pulse per cycle on each channel. The edge of the first
+credit is given in *Grenadine LLC slice: integration notes*, section 5.1.
 
 The banks leave reset one pipeline stage after the top. After a short
 ``rst_n`` pulse the top could therefore still see ``init_done`` high from
