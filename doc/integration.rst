@@ -254,8 +254,9 @@ slice uses it without a synchronizer, as a synchronous reset of the AHB slave,
 SCRATCH and the shadow copies. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is
 OKAY from the first ``hclk`` edge at which ``hresetn`` is low, and a transfer in
 the first cycle after the release is served. An AHB reset alone leaves the
-mesh side, the cache and the ECC counters unchanged, and the shadow copies show
-the counters again within 16 ``hclk`` cycles of the release.
+mesh side, the cache and the ECC counters unchanged, and the shadow copies
+follow the counters again as given in *Grenadine LLC slice: interface*,
+section 6.2.
 
 5.3 Test mode
 -------------

@@ -553,7 +553,8 @@ after its release is served. The reset is synchronous, so ``ahb_hreadyout`` is
 1 and ``ahb_hresp`` is OKAY from the first ``hclk`` edge at which ``hresetn``
 is low until its release. An AHB reset alone leaves the mesh side, the cache
 contents and the ECC counters unchanged. The shadow copies show the counters
-again within 16 ``hclk`` cycles of the release.
+again within 16 ``hclk`` cycles of the release, or of STATUS.MESH_RESET
+returning to 0 if that is later.
 
 7 Ordering and collisions
 =========================
