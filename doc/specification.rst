@@ -1180,9 +1180,14 @@ runs are listed in the table below. Their results are kept in the runs records.
                   victim, and a write and a read of one line waiting in the miss
                   table while a miss of their set evicts the line after the
                   write's replay, where the read must stay behind the write
-                  (section 5.4)
+                  (section 5.4), then with eight misses holding a bank's whole
+                  pending table, read hits to every bank at one a cycle and a
+                  write hit and a read of a resident line of that bank, sent
+                  back to back around the arrival of a fill
    ecc            single and double errors on ``wdat_``, poisoned fills, eviction poison,
-                  tag parity errors in a clean and a dirty way (``+tag_upset``)
+                  odd parity with syndrome 76 (three data bits) and six other
+                  syndromes above 71, all uncorrectable, tag parity errors in a
+                  clean and a dirty way (``+tag_upset``)
    credits        write-data slot choice after a burst on the initial ``wdat_``
                   credits, after pauses, at the edge that frees a WRITE_ACK's slot
                   and after a ``rst_n`` pulse, a slot taken again by the transfer

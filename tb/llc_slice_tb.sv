@@ -1807,6 +1807,129 @@ module llc_slice_tb;
     end
   endtask
 
+  // Eight read misses to sets 54 to 61 of one bank, with their fills
+  // held, take every miss ID and every entry of the bank's pending table
+  task automatic fill_pending_table(int bank, int tag, string label);
+    int miss_start;
+    miss_start = mesh.board.miss_log.size();
+    mesh.fill_hold = 1;
+    for (int i = 0; i < 8; i++) begin
+      void'(read_line(make_line(bank, 54 + i, tag)));
+    end
+    wait_misses(miss_start + 8, 200, label);
+    tick(20);
+  endtask
+
+  // A full pending table holds back a miss alone, so read hits to every
+  // bank, the full one included, go on at one a cycle. The hits issue
+  // without a miss ID. Were they answered pending, they would wait in the
+  // miss table for the held fills and fill it within a few cycles.
+  task automatic case_full_table_hits(int bank);
+    line_t warm [$];
+    int    misses;
+    int    start;
+    int    hits;
+    string label;
+
+    label = $sformatf("read hits beside a full pending table in bank %0d", bank);
+    for (int b = 0; b < 8; b++) begin
+      for (int i = 0; i < 4; i++) begin
+        warm.push_back(make_line(b, 50 + i, 16000 + 4 * b + i));
+      end
+    end
+    foreach (warm[i]) begin
+      void'(read_line(warm[i]));
+    end
+    settle(1000, label);
+
+    misses = mesh.board.miss_log.size();
+    fill_pending_table(bank, 16100 + bank, label);
+    for (int i = 0; i < 1300; i++) begin
+      void'(read_line(warm[random_range(0, warm.size() - 1)]));
+    end
+    start = mesh.board.read_lines;
+    while (mesh.board.read_lines == start) begin
+      @(mesh.edge_done);
+    end
+    tick(40);
+    start = mesh.board.read_lines;
+    tick(1000);
+    hits = mesh.board.read_lines - start;
+    note($sformatf("%s: %0d in 1000 cycles", label, hits));
+    if (hits < 1000) begin
+      fail($sformatf("%s: %0d read hits in 1000 cycles, expected one a cycle", label, hits));
+    end
+    start = mesh.cycle;
+    while (mesh.request_queue.size() > 0 || mesh.board.waiting.size() > 8) begin
+      if (mesh.cycle - start > 1000) begin
+        fail($sformatf("%s: read hits not answered while the eight fills are held", label));
+      end
+      @(mesh.edge_done);
+    end
+    if (mesh.held_fills() != 8 || mesh.board.miss_log.size() != misses + 8) begin
+      fail($sformatf("%s: %0d miss_ transfers and %0d fills held, expected 8 and 8",
+                     label, mesh.board.miss_log.size() - misses, mesh.held_fills()));
+    end
+    release_all_fills();
+    mesh.fill_hold = 0;
+    settle(600, label);
+  endtask
+
+  // Line L is resident and dirty, and the bank's pending table is full.
+  // A write of L with its data and a read of L are sent back to back,
+  // and one fill arrives offset cycles before the write. The write must
+  // hit although the table is full. Were it answered pending, the read,
+  // which issues before that answer reaches the top, could reach the bank
+  // after the FILL has freed an entry, hit and return the old data ahead
+  // of the write. That happens when the fill arrives one cycle after the
+  // write, and the sweep covers two cycles either side.
+  task automatic case_full_table_write(int bank, int offset);
+    line_t line;
+    line_t released;
+    int    step;
+    int    writer;
+    int    reader;
+    int    fills;
+    string label;
+
+    label = $sformatf("write and read of a line beside a full pending table in bank %0d, %0d cycles %s a fill",
+                      bank, offset < 0 ? -offset : offset, offset < 0 ? "before" : "after");
+    step = offset + 3;
+    line = make_line(bank, 62, 16200 + 8 * step + bank);
+    writer = write_value(line, random32());
+    wait_ticket(writer, 300, label);
+    fill_pending_table(bank, 16300 + 8 * step + bank, label);
+
+    released = make_line(bank, 54 + step, 16300 + 8 * step + bank);
+    fills = mesh.board.fill_log.size();
+    if (offset >= 0) begin
+      mesh.release_fill(released);
+      tick(offset);
+    end
+    writer = write_value(line, random32());
+    reader = read_line(line);
+    if (offset < 0) begin
+      tick(-offset);
+      mesh.release_fill(released);
+    end
+    wait_ticket(writer, 200, label);
+    wait_ticket(reader, 200, label);
+    if (mesh.board.fill_log.size() <= fills || mesh.board.fill_log[fills].line != released ||
+        result(writer).accept_cycle != mesh.board.fill_log[fills].cycle + offset ||
+        result(reader).accept_cycle != result(writer).accept_cycle + 1) begin
+      fail($sformatf("%s: the fill, the write and the read were not sent at their planned cycles", label));
+    end
+    if (mesh.board.latency(writer) > WRITE_HIT_LIMIT ||
+        result(reader).response_cycle <= result(writer).response_cycle || result(reader).misses != 0) begin
+      fail($sformatf("%s: write answered after %0d cycles and read %0d cycles after it, expected a write hit within %0d and a read hit behind it",
+                     label, mesh.board.latency(writer), result(reader).response_cycle - result(writer).response_cycle,
+                     WRITE_HIT_LIMIT));
+    end
+    release_all_fills();
+    mesh.fill_hold = 0;
+    settle(600, label);
+  endtask
+
   // Six misses in other banks hold six miss IDs with their fills held,
   // and repeats of the first few wait behind them, so that the entries of
   // the requests below move up the miss table with the number of repeats.
@@ -2130,6 +2253,16 @@ module llc_slice_tb;
       case_waiting_pair(bank, 7 + bank, bank % 7);
     end
     note("two waiting requests of one line around the eviction of the line, every bank: passed");
+
+    for (int bank = 0; bank < 8; bank += 5) begin
+      case_full_table_hits(bank);
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int offset = -3; offset <= 1; offset++) begin
+        case_full_table_write(bank, offset);
+      end
+    end
+    note("read and write hits beside a full pending table: passed");
   endtask
 
   // ------------------------------------------------------------------
@@ -2316,6 +2449,94 @@ module llc_slice_tb;
     note("tag parity: clean and dirty lines with a failing tag reported, replaced and refetched: passed");
   endtask
 
+  // Syndromes of the sweep
+  localparam int BEYOND_SYNDROMES [6] = '{72, 79, 88, 101, 114, 127};
+
+  // One data bit and the check bits that complete syndrome s, with c[7]
+  // flipped too when needed for odd parity
+  function automatic code_t flip_syndrome(code_t code, int word, int index, int syndrome);
+    logic [6:0] rest;
+    rest = 7'(syndrome) ^ hamming_bits(64'(1) << index);
+    code = flip(code, data_bit(word, index));
+    for (int i = 0; i < 7; i++) begin
+      if (rest[i]) begin
+        code = flip(code, check_bit(word, i));
+      end
+    end
+    if ($countones(rest) % 2 == 1) begin
+      code = flip(code, check_bit(word, 7));
+    end
+    return code;
+  endfunction
+
+  // Data bits 0, 7 and 59 of word 0 sit at codeword positions 3, 12 and
+  // 67, so flipping all three gives syndrome 76 with odd parity. A
+  // syndrome above 71 names no position, so the word is uncorrectable,
+  // although its parity looks like that of a single error.
+  task automatic ecc_beyond_positions();
+    line_t       lines [$];
+    code_t       codes [$];
+    int          tickets [$];
+    code_t       code;
+    logic [63:0] word;
+    logic [7:0]  check;
+    line_t       line;
+    int          ticket;
+    int          wb_start;
+
+    clear_errors("ECC counters before the syndromes above 71");
+    prepare_set(5, 44, 800, 0, 15, "syndrome 76 set");
+    line = make_line(5, 44, 900);
+    code = encode_line(line_data(32'h7E1B_0076));
+    code = flip(flip(flip(code, data_bit(0, 0)), data_bit(0, 7)), data_bit(0, 59));
+    ticket = write_code(line, code);
+    wait_ticket(ticket, 300, "syndrome 76 write");
+    ticket = read_line(line);
+    wait_ticket(ticket, 300, "syndrome 76 read");
+    if (result(ticket).status != UNCORRECTED || result(ticket).data != code[511:0]) begin
+      fail($sformatf("ECC syndrome 76: read with status %0d and word0 %h, expected UNCORRECTED with the stored word0 %h",
+                     result(ticket).status, result(ticket).data[63:0], code[63:0]));
+    end
+    expect_counters(0, 1, "ECC counters after syndrome 76");
+    expect_register(REG_ERR_LOG, log_value(line, 15, 1), LOG_FIELDS, "ECC log of syndrome 76");
+    wb_start = mesh.board.wb_log.size();
+    ticket = read_line(make_line(5, 44, 901));
+    wait_ticket(ticket, 300, "syndrome 76 eviction");
+    tick(10);
+    if (mesh.board.wb_log.size() != wb_start + 1 || mesh.board.wb_log[wb_start].line != line ||
+        !mesh.board.wb_log[wb_start].poison) begin
+      fail("ECC syndrome 76: line was not written back with wb_poison");
+    end
+    expect_counters(0, 2, "ECC counters after the eviction of syndrome 76");
+
+    // Other syndromes above 71, one line each
+    foreach (BEYOND_SYNDROMES[i]) begin
+      lines.push_back(make_line(i, 45, 950 + i));
+      code = flip_syndrome(encode_line(random_data()), i + 1, 11 * i + 5, BEYOND_SYNDROMES[i]);
+      word = code[64 * (i + 1) +: 64];
+      check = code[512 + 8 * (i + 1) +: 8];
+      if ((hamming_bits(word) ^ check[6:0]) != 7'(BEYOND_SYNDROMES[i]) || !(^{word, check})) begin
+        fail($sformatf("bench: word for syndrome %0d has the wrong syndrome or even parity", BEYOND_SYNDROMES[i]));
+      end
+      codes.push_back(code);
+      void'(write_code(lines[i], codes[i]));
+    end
+    wait_idle(600, "syndromes above 71, writes");
+    foreach (lines[i]) begin
+      tickets.push_back(read_line(lines[i]));
+    end
+    wait_idle(600, "syndromes above 71, reads");
+    foreach (tickets[i]) begin
+      if (result(tickets[i]).status != UNCORRECTED || result(tickets[i]).data != codes[i][511:0]) begin
+        fail($sformatf("ECC syndrome %0d: read with status %0d, expected UNCORRECTED with the stored data",
+                       BEYOND_SYNDROMES[i], result(tickets[i]).status));
+      end
+    end
+    expect_counters(0, 2 + tickets.size(), "ECC counters after the syndromes above 71");
+    settle(300, "syndromes above 71");
+    note("ECC syndromes above 71 with odd parity reported uncorrectable: passed");
+  endtask
+
   task automatic test_ecc();
     code_t code;
     line_t line;
@@ -2425,6 +2646,7 @@ module llc_slice_tb;
       fail("ECC: rewritten poisoned line was not written back with its data and without poison");
     end
     settle(300, "ECC");
+    ecc_beyond_positions();
     tag_parity_cases();
 
     fresh_cache("ECC sweep");
