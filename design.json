@@ -23,7 +23,6 @@
     "rtl/llc_write_buffer.sv",
     "rtl/llc_fill_buffer.sv",
     "rtl/llc_miss_table.sv",
-    "rtl/llc_first_select.sv",
     "rtl/llc_issue.sv",
     "rtl/llc_down_data.sv",
     "rtl/llc_fill_encoder.sv",

@@ -1189,7 +1189,10 @@ runs are listed in the table below. Their results are kept in the runs records.
                   captured at the edge at which its INSTALL releases it (slots 0 to
                   6, an INSTALL in each half), each line read back (section 3.3),
                   starvation of every output channel, then read and write hits at one
-                  per cycle on twelve ``rdat_`` credits returned one edge late
+                  per cycle on twelve ``rdat_`` credits returned one edge late, then
+                  writes that evict dirty lines on one ``wb_`` credit and reads on
+                  one ``miss_`` credit, each write answered and each ``miss_`` sent
+                  within 1,000 cycles of its acceptance (section 3.2)
    ahb            registers, error responses, counter reads under a stuck-bit workload,
                   UE_COUNT after 16,400 uncorrectable reads (carry into bit 14)
    reset_mesh     ``rst_n`` alone in mid-traffic and as a one-cycle pulse, AHB reads
@@ -1278,6 +1281,35 @@ release one edge early cannot be seen, because the slot is then written at
 edge 4, after the central down-data register has taken the line at edge 3 and
 as the half register loads it. The line is still right, and the assertion
 compares before that edge.
+
+The credits run also checks that no miss waits more than 1,000 cycles for a
+scarce output credit. Writes with their data are sent as fast as the ``req_``
+credits allow for 4,000 cycles, to 28 lines in each of four sets of banks 0 to
+6, so that every set overflows and every victim is dirty. The mesh stop holds
+one ``wb_`` credit and returns it 0 to 18 cycles after each transfer. Reads
+are then sent in the same way for 6,000 cycles, with one ``miss_`` credit
+returned 0 to 20 cycles late and each fill 0 to 60 cycles after its ``miss_``.
+The EVICT cannot be seen at the ports, so the wait of a write is counted from
+its acceptance to its WRITE_ACK, which follows the ``wb_`` transfer of its
+EVICT. The wait of a read is counted from its acceptance to its ``miss_``
+transfer.
+
+The limit is derived as follows. A request is accepted with at most 7 requests
+ahead of it in the ingress queue and 16 in the miss table. The scarce credit
+goes to the oldest waiting miss, and the ingress queue and the replays also
+take the oldest ready request, so younger requests go ahead of a request only
+while a hazard or a pending answer holds it. Of these, at most eight can hold
+miss IDs. Each of the 32 requests, its own included, needs at most one
+transfer on the single credit. An EVICT in the issue register at edge 2 leaves
+on ``wb_`` at edge 10 and is taken at edge 11. A credit returned 18 cycles
+later is counted at edge 31 and carries the next EVICT into the issue register
+at edge 32, so 32 EVICTs take at most 960 cycles. A ``miss_`` credit returned
+20 cycles late carries the next transfer 24 cycles after the last, and a read
+can also wait once for a fill of up to 60 cycles to free a miss ID, which
+gives 32 x 24 + 60 = 828 cycles. A choice by miss table index has no such
+limit. Freed entries are allocated lowest first, so younger misses take the
+low indices and win every returned credit. Chosen that way, a write waited
+3,149 cycles and a read 2,378 cycles.
 
 The collisions run writes line A twice and reads it, with the first write
 missing, and sweeps the second write from one to seven cycles after the first

@@ -136,36 +136,24 @@ module llc_issue (
   logic [15:0] done_pick;
   logic [15:0] replay_pick;
 
-  always_comb begin
-    fill_pick    = '0;
-    evict_pick   = '0;
-    install_pick = '0;
-    for (int m = 15; m >= 0; m--) begin
-      if (fill_candidate[m]) begin
-        fill_pick = 16'(1) << m;
-      end
-      if (evict_candidate[m]) begin
-        evict_pick = 16'(1) << m;
-      end
-      if (install_candidate[m]) begin
-        install_pick = 16'(1) << m;
-      end
-    end
-  end
-
-  // A FILL and an INSTALL never issue together, so one pick serves both
-  assign done_pick = fill_any ? fill_pick : install_pick;
-
-  // Replays go oldest first, to keep requests to one line in order
-  for (genvar m = 0; m < 16; m++) begin : g_replay_pick
+  // Oldest first within each kind. Replays keep requests to one line in
+  // order, and a pass waiting for a credit is not overtaken for ever by
+  // younger misses, which take the entries freed at the low indices.
+  for (genvar m = 0; m < 16; m++) begin : g_pick
     logic [15:0] older_column;
 
     for (genvar k = 0; k < 16; k++) begin : g_column
       assign older_column[k] = miss_older[k][m];
     end
 
-    assign replay_pick[m] = replay_candidate[m] & ~|(replay_candidate & older_column);
+    assign fill_pick[m]    = fill_candidate[m] & ~|(fill_candidate & older_column);
+    assign evict_pick[m]   = evict_candidate[m] & ~|(evict_candidate & older_column);
+    assign install_pick[m] = install_candidate[m] & ~|(install_candidate & older_column);
+    assign replay_pick[m]  = replay_candidate[m] & ~|(replay_candidate & older_column);
   end
+
+  // A FILL and an INSTALL never issue together, so one pick serves both
+  assign done_pick = fill_pick | ({16{~fill_any}} & install_pick);
 
   assign issue_replay = {16{do_replay}} & replay_pick;
   assign issue_evict  = {16{do_evict}} & evict_pick;
@@ -191,11 +179,8 @@ module llc_issue (
   localparam int SOURCE_BITS = $bits(source_t);
 
   logic [15:0][SOURCE_BITS-1:0] miss_source;
-  logic [31:0][SOURCE_BITS-1:0] done_sources;
   source_t                      done_source;
-  source_t                      done_first;
   source_t                      evict_source;
-  source_t                      evict_first;
   source_t                      replay_source;
   source_t                      new_source;
   source_t                      issue_source;
@@ -205,38 +190,17 @@ module llc_issue (
                              miss_slot[m], miss_way[m], miss_fill_entry[m], 4'(m)};
   end
 
-  // FILL candidates ahead of INSTALL candidates, lowest index first
-  assign done_sources = {miss_source, miss_source};
-
-  llc_first_select #(
-    .COUNT (32),
-    .WIDTH (SOURCE_BITS)
-  ) u_done_select (
-    .candidate ({install_candidate, fill_candidate}),
-    .data      (done_sources),
-    .any       (),
-    .first     (done_first)
-  );
-
-  llc_first_select #(
-    .COUNT (16),
-    .WIDTH (SOURCE_BITS)
-  ) u_evict_select (
-    .candidate (evict_candidate),
-    .data      (miss_source),
-    .any       (),
-    .first     (evict_first)
-  );
-
   always_comb begin
-    done_source        = done_first;
-    done_source.write  = 1'b0;
-    evict_source       = evict_first;
-    evict_source.write = 1'b0;
-    replay_source      = '0;
+    done_source   = '0;
+    evict_source  = '0;
+    replay_source = '0;
     for (int m = 0; m < 16; m++) begin
+      done_source   = done_source | ({SOURCE_BITS{done_pick[m]}} & miss_source[m]);
+      evict_source  = evict_source | ({SOURCE_BITS{evict_pick[m]}} & miss_source[m]);
       replay_source = replay_source | ({SOURCE_BITS{replay_pick[m]}} & miss_source[m]);
     end
+    done_source.write  = 1'b0;
+    evict_source.write = 1'b0;
   end
 
   assign new_source = {8'(1) << head_line[2:0], head_write, head_line, head_sig,

@@ -321,13 +321,16 @@ module llc_miss_table (
     end
   end
 
-  always_comb begin
-    send_pick = '0;
-    for (int m = ENTRIES - 1; m >= 0; m--) begin
-      if (send_ready[m]) begin
-        send_pick = ENTRIES'(1) << m;
-      end
+  // Oldest first, so that a miss waiting for a credit is not overtaken
+  // for ever by younger misses in the entries freed at the low indices
+  for (genvar m = 0; m < ENTRIES; m++) begin : g_send_pick
+    logic [ENTRIES-1:0] older_column;
+
+    for (genvar k = 0; k < ENTRIES; k++) begin : g_column
+      assign older_column[k] = older[k][m];
     end
+
+    assign send_pick[m] = send_ready[m] & ~|(send_ready & older_column);
   end
 
   // Entry fields read out by the one-hot pick, not by an encoded index

@@ -2323,7 +2323,7 @@ module llc_slice_tb;
     int    ticket;
     int    wb_start;
 
-    watchdog_cycles = 60000;
+    watchdog_cycles = 40000;
     mesh.set_credits(RDAT, 16, 1, 2);
     mesh.set_credits(MISS, 4, 1, 4);
     mesh.set_credits(WB, 4, 1, 4);
@@ -2747,7 +2747,7 @@ module llc_slice_tb;
     int    open;
     line_t stuck [$];
 
-    watchdog_cycles = 28000;
+    watchdog_cycles = 40000;
     mesh.set_credits(RDAT, 31, 1, 1);
     mesh.set_credits(MISS, 4, 1, 3);
     mesh.set_credits(WB, 2, 1, 1);
@@ -2901,6 +2901,133 @@ module llc_slice_tb;
     settle(2000, "credits: writes after wb_ credits return");
     note("credits: write-data buffer full and recovery passed");
     credits_rdat_minimum(warm);
+    credits_oldest_first();
+    note("credits: oldest first on one wb_ credit and on one miss_ credit passed");
+  endtask
+
+  // Longest wait allowed for an EVICT or a miss_ transfer on one credit
+  localparam int CREDIT_WAIT_LIMIT = 1000;
+
+  // Traffic of each case. An entry starved by a pick by index passes the
+  // limit well within these lengths.
+  localparam int WRITE_TRAFFIC_CYCLES = 4000;
+  localparam int READ_TRAFFIC_CYCLES  = 6000;
+
+  // 28 lines in each of four sets of banks 0 to 6, so that every set
+  // overflows and, once written, evicts only dirty lines
+  function automatic void crowded_lines(int tag_base, ref line_t lines [$]);
+    lines.delete();
+    for (int bank = 0; bank < 7; bank++) begin
+      for (int set = 0; set < 4; set++) begin
+        for (int tag = 0; tag < 28; tag++) begin
+          lines.push_back(make_line(bank, 60 + set, tag_base + tag));
+        end
+      end
+    end
+  endfunction
+
+  // Writes or reads of random lines, sent as fast as the req_ credits
+  // allow
+  task automatic crowded_traffic(line_t lines [$], bit write, int cycles, ref int tickets [$]);
+    int    stop;
+    line_t line;
+
+    stop = mesh.cycle + cycles;
+    while (mesh.cycle < stop) begin
+      while (mesh.request_queue.size() < 4) begin
+        line = lines[random_range(0, lines.size() - 1)];
+        tickets.push_back(write ? write_random(line) : read_line(line));
+      end
+      @(mesh.edge_done);
+    end
+  endtask
+
+  // Longest wait from a write's acceptance to its WRITE_ACK, which
+  // follows the wb_ transfer of its EVICT
+  function automatic int worst_write_wait(int tickets [$]);
+    int worst;
+    worst = 0;
+    foreach (tickets[i]) begin
+      if (mesh.board.latency(tickets[i]) > worst) begin
+        worst = mesh.board.latency(tickets[i]);
+      end
+    end
+    return worst;
+  endfunction
+
+  // Longest wait from a read's acceptance to its miss_ transfer. Reads
+  // of a line are answered in order, so a miss_ belongs to the oldest
+  // read of its line still open at the transfer.
+  function automatic int worst_miss_wait(int tickets [$], int miss_start);
+    int    by_line [line_t][$];
+    int    owner;
+    int    ticket;
+    int    worst;
+    line_t line;
+
+    foreach (tickets[i]) begin
+      by_line[result(tickets[i]).line].push_back(tickets[i]);
+    end
+    worst = 0;
+    for (int m = miss_start; m < mesh.board.miss_log.size(); m++) begin
+      line = mesh.board.miss_log[m].line;
+      owner = -1;
+      if (by_line.exists(line)) begin
+        foreach (by_line[line][k]) begin
+          ticket = by_line[line][k];
+          if (owner < 0 && result(ticket).accept_cycle <= mesh.board.miss_log[m].cycle &&
+              result(ticket).response_cycle >= mesh.board.miss_log[m].cycle) begin
+            owner = ticket;
+          end
+        end
+      end
+      if (owner < 0) begin
+        fail($sformatf("credits: miss_ for line %h without an open read", line));
+      end
+      if (mesh.board.miss_log[m].cycle - result(owner).accept_cycle > worst) begin
+        worst = mesh.board.miss_log[m].cycle - result(owner).accept_cycle;
+      end
+    end
+    return worst;
+  endfunction
+
+  // With one wb_ or miss_ credit, the oldest ready entry takes it. A pick
+  // by miss table index lets younger misses, which take the entries freed
+  // at the low indices, win every returned credit.
+  task automatic credits_oldest_first();
+    line_t lines [$];
+    int    tickets [$];
+    int    worst;
+    int    miss_start;
+
+    crowded_lines(3000, lines);
+    mesh.set_credits(RDAT, 31, 1, 1);
+    mesh.set_credits(WB, 1, 1, 19);
+    fresh_cache("credits: one wb_ credit");
+    crowded_traffic(lines, 1, WRITE_TRAFFIC_CYCLES, tickets);
+    settle(3000, "credits: writes on one wb_ credit");
+    worst = worst_write_wait(tickets);
+    note($sformatf("credits: %0d writes on one wb_ credit, longest wait %0d cycles", tickets.size(), worst));
+    if (worst > CREDIT_WAIT_LIMIT) begin
+      fail($sformatf("credits: a write waited %0d cycles for its EVICT on one wb_ credit, limit %0d",
+                     worst, CREDIT_WAIT_LIMIT));
+    end
+
+    tickets.delete();
+    mesh.set_credits(MISS, 1, 1, 21);
+    mesh.fill_min = 0;
+    mesh.fill_max = 60;
+    fresh_cache("credits: one miss_ credit");
+    miss_start = mesh.board.miss_log.size();
+    crowded_traffic(lines, 0, READ_TRAFFIC_CYCLES, tickets);
+    settle(3000, "credits: reads on one miss_ credit");
+    worst = worst_miss_wait(tickets, miss_start);
+    note($sformatf("credits: %0d reads, %0d miss_ transfers on one miss_ credit, longest wait %0d cycles",
+                   tickets.size(), mesh.board.miss_log.size() - miss_start, worst));
+    if (worst > CREDIT_WAIT_LIMIT) begin
+      fail($sformatf("credits: a read waited %0d cycles for its miss_ transfer on one miss_ credit, limit %0d",
+                     worst, CREDIT_WAIT_LIMIT));
+    end
   endtask
 
   // The interface's twelve rdat_ credits, each returned one edge after the
