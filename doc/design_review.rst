@@ -37,7 +37,10 @@ data split by bank half and of the registered write-data slot choice (items
 23 of section 16 and section 3.3), made with the statement of work and the
 changed specification and interface. DR-90 to DR-97 come from a review of the
 central down-data register (item 24 of section 16), made with the statement of
-work and the changed specification. A serious finding loses or corrupts data,
+work and the changed specification. DR-98 to DR-103 come from a review of the
+oldest-first issue picks, the counter shadows across resets, the full pending
+table and the decode of syndromes above 71 (run r28), made with the statement
+of work and the changed specification. A serious finding loses or corrupts data,
 hangs the slice or misses a target. A minor one weakens the replacement policy
 or a check. An editorial one is a stale or inconsistent statement of the
 specification that leaves the design unchanged. Each fix is part of
@@ -1288,4 +1291,75 @@ The findings are listed in the table below.
        fill entry, write-data slot and half.
      - 3.2
      - none, text only
+     - fixed in the specification
+   * - DR-98
+     - STATUS.MESH_RESET, the snapshot acknowledge and the hold registers
+       take their values from ``clk`` edges under ``rst_n``. If ``rst_n`` is
+       high at power-up, or is released before ``clk`` runs, and ``hresetn``
+       is then pulsed, MESH_RESET can read 0 and the shadows load power-up
+       contents of the hold registers. If ``clk`` stops with ``rst_n`` high,
+       a counter change made just before the stop never reaches the shadows.
+       No document requires ``rst_n`` low from power-up until ``clk`` runs,
+       or ``clk`` running while ``rst_n`` is high.
+     - serious
+     - Not made. The integration notes must require ``rst_n`` low from
+       power-up until ``clk`` has run for the reset sequence, and ``clk``
+       running whenever ``rst_n`` is high, or the design must not depend
+       on it.
+     - 9.2
+     - reset_ahb and reset_mesh runs from a start with ``rst_n`` high
+     - open
+   * - DR-99
+     - A LOOKUP response that carries both an uncorrectable line and a tag
+       parity error counts UE_COUNT once and logs ERR_LOG with bits 30 and
+       29 set, while the interface, section 4.2, logs a tag parity error
+       with bit 30 clear and lists the two as separate classes of UE_COUNT.
+     - minor
+     - Not made. The interface must say which class a response with both
+       counts as, and how it is logged.
+     - 7
+     - ecc run with ``+tag_upset`` and a word with a double error in the
+       same set
+     - open
+   * - DR-100
+     - Section 3.2 said the oldest ready pass of one kind goes first. The
+       pick takes the oldest entry whose bank may take a pass, and falls
+       through to another kind when every ready FILL is blocked by its bank.
+     - editorial
+     - Section 3.2 names the oldest ready pass of one kind whose bank may
+       take a pass.
+     - 3.2
+     - none, text only
+     - fixed in the specification
+   * - DR-101
+     - Section 5.4 says a replay waits until no other entry for the same
+       line is in flight as a LOOKUP, but the peer bits record only entries
+       that exist at the pending answer. A second read of the line selected
+       in the cycle of the first read's pending answer is not recorded, and
+       both may replay together. The second read has no miss ID, is answered
+       pending and stays behind the first, so the port order holds.
+     - editorial
+     - Not made. Section 5.4 must state the rule as the peer bits hold it.
+     - 5.4
+     - collisions run (same-line cases)
+     - open
+   * - DR-102
+     - The interface, section 6.1, said that while MESH_RESET reads 1 the ECC
+       registers return their values from before the reset, but an
+       ``hresetn`` during a mesh reset sets the shadows to 0, as section 6.2
+       allows.
+     - editorial
+     - Section 6.1 of the interface adds "or 0 once ``hresetn`` has acted".
+     - 9.2
+     - none, text only
+     - fixed in the specification
+   * - DR-103
+     - No document stated what a LOOKUP does while a bank's pending table is
+       full. A miss then may reserve nothing and a hit must be served.
+     - editorial
+     - Section 5.3 states that with all eight entries taken a LOOKUP that
+       misses answers ``rsp_pending`` and reserves nothing, and one that
+       hits is served.
+     - 5.3
+     - collisions run (hits beside a full pending table)
      - fixed in the specification

@@ -541,7 +541,7 @@ A mesh reset alone leaves the AHB side running. STATUS.MESH_RESET reads 1 from
 within four ``hclk`` cycles after ``rst_n`` falls, and reads 0 again within
 four ``hclk`` cycles after the first ``req_credit`` pulse.
 While it reads 1, CE_COUNT, UE_COUNT and ERR_LOG return their last values from
-before the reset. They follow the cleared counters within 16 ``hclk`` cycles
+before the reset, or 0 once ``hresetn`` has acted (section 6.2). They follow the cleared counters within 16 ``hclk`` cycles
 of MESH_RESET returning to 0.
 
 6.2 AHB reset ``hresetn``

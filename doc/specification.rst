@@ -164,8 +164,8 @@ highest priority first.
    new LOOKUP        oldest queue entry without hazard bits, write data in     ``rdat_`` credit, free miss table entry, a free miss ID where section 5.6 allows
    ================= ========================================================= ==========================================
 
-Among ready passes of one kind, and among misses waiting for a ``miss_``
-credit, the oldest miss table entry goes first.
+Among ready passes of one kind whose bank may take a pass, and among misses
+waiting for a ``miss_`` credit, the oldest miss table entry goes first.
 
 No pass goes to a bank in the cycle after a FILL or INSTALL to that bank,
 because that slot belongs to the tag write (section 5.2). Passes to other banks
@@ -436,7 +436,8 @@ evicted. A LOOKUP miss makes an entry at edge 5, when it reserves its victim
 way. The EVICT of that way clears the victim flag as it passes edge 5, and the
 FILL or INSTALL of that way frees the entry with its tag write at edge 5. Eight
 entries suffice because every reservation holds one of the slice's eight miss
-IDs (section 5.6).
+IDs (section 5.6). While all eight entries are taken, a LOOKUP that misses
+answers ``rsp_pending`` and reserves nothing, and a LOOKUP that hits is served.
 
 A LOOKUP whose set and tag match the new tag of an entry, or the tag of its
 dirty victim not yet evicted, changes nothing in the bank and answers
