@@ -93,7 +93,8 @@ SLICE_BALANCE_MODULES := u_down_data_centre:0 u_down_data_west:1 u_down_data_eas
 # 1) between banks 5 and 6. A blockage there alone left 27, placed setup
 # at -0.02 ps and the wire 7% shorter; at all three mouths it left 6, but
 # the placer spread the top's cells and setup fell to -204.1 ps. Against
-# the routed bank's views the centre blockage still left 736, east of it.
+# the routed bank's views the centre blockage still left 736, east of it,
+# and none with the top RTL of run r28.
 SLICE_MOUTH_KEEPOUT   := 30 20 1
 # Routability-driven global placement (1 on, 0 off). Not judged: its trial
 # in run r27 was stopped unfinished.

@@ -45,6 +45,8 @@ parasitics are placement estimates.
    r26   llc_slice clock tree       -12.0     -12     +9.9     n/a        n/a    1,139.50 x 583.16 um r26_slice_central_data.rst
    r27   llc_bank  GDS, sign-off    +4.0      0       +0.9     0          0      272.376 x 230.58 um  r27_bank_margin_mouth.rst
    r27   llc_slice placement        +0.09     0       n/a      736 gcells n/a    1,139.50 x 583.16 um r27_bank_margin_mouth.rst
+   r28   llc_bank  GDS, sign-off    +5.5      0       +5.8     0          0      272.376 x 230.58 um  r28_rtl_mends.rst
+   r28   llc_slice placement        -479.8    -312391 n/a      0 gcells   n/a    1,139.50 x 583.16 um r28_rtl_mends.rst
    ===== ========= ================ ========= ======= ======== ========== ====== ==================== =====================================
 
 Hold before the clock tree is not judged. The bank's overflow comes from a
@@ -93,4 +95,7 @@ r25, in its eighth build, against the views of a bank rebuilt at eight
 threads. The bank of r27 is timed by its whole sign-off, which passes. The slice
 of r27 is timed after detailed placement on ideal clocks against the
 bank of r27, with the blockage at the centre mouth; its overflow is the
-count of overflowing gcells of a route with three congestion passes.
+count of overflowing gcells of a route with three congestion passes. The bank
+of r28 is rebuilt with the mended RTL and timed by its whole sign-off,
+which passes. The slice of r28 is timed like that of r27, with the mended
+top RTL against the bank of r28 (TNS in ps).

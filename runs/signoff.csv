@@ -4,18 +4,18 @@ llc_bank,bench_hits_per_kcycle_with_misses,1000
 llc_bank,bench_lines_per_kcycle,1000
 llc_bank,bench_replayed_misses_pct,66
 llc_bank,bench_write_hits_per_kcycle,1000
-llc_bank,cell_area_um2,4232.53
+llc_bank,cell_area_um2,4213.94
 llc_bank,core_area_um2,61722.7
 llc_bank,die_area_um2,62804.5
 llc_bank,excepted_endpoints,0
 llc_bank,exceptions,1
-llc_bank,hold_slack_ns,0.000927
+llc_bank,hold_slack_ns,0.005766
 llc_bank,period_ns,1.0714
-llc_bank,power_mw,135.804
-llc_bank,setup_slack_ns,0.004004
-llc_bank,synth_cells,23885
+llc_bank,power_mw,135.86
+llc_bank,setup_slack_ns,0.005486
+llc_bank,synth_cells,23510
 llc_bank,timed_endpoints,25969
-llc_bank,wire_length_um,615553
+llc_bank,wire_length_um,602422
 llc_slice,bench_hit_latency_cycles,10
 llc_slice,bench_lines_per_kcycle,1000
 llc_slice,cell_area_um2,11596.2
