@@ -1302,13 +1302,14 @@ The findings are listed in the table below.
        No document requires ``rst_n`` low from power-up until ``clk`` runs,
        or ``clk`` running while ``rst_n`` is high.
      - serious
-     - Not made. The integration notes must require ``rst_n`` low from
-       power-up until ``clk`` has run for the reset sequence, and ``clk``
-       running whenever ``rst_n`` is high, or the design must not depend
-       on it.
+     - The integration notes, section 5.1, require ``rst_n`` low at
+       power-up until ``clk`` has run a full cycle, and ``clk`` running
+       whenever ``rst_n`` is high. Both follow the reset sequence that the
+       mesh stop already obeys, so the design is unchanged.
      - 9.2
-     - reset_ahb and reset_mesh runs from a start with ``rst_n`` high
-     - open
+     - reset_ahb and reset_mesh runs (power-up cases, which keep ``rst_n``
+       low until ``clk`` runs)
+     - fixed in the specification
    * - DR-99
      - A LOOKUP response that carries both an uncorrectable line and a tag
        parity error counts UE_COUNT once and logs ERR_LOG with bits 30 and

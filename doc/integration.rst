@@ -209,7 +209,10 @@ both corners on the layout that the views come from.
 
 ``rst_n`` is shared with the mesh stop and resets the mesh stop's side of
 every channel with the slice. It is asserted asynchronously and must be low
-for at least one full ``clk`` cycle. The slice releases it through a two-flop
+for at least one full ``clk`` cycle. At power-up it must be low until
+``clk`` has run that cycle, and ``clk`` must run whenever ``rst_n`` is high,
+because the mesh side of STATUS and of the counter shadows takes its state
+from ``clk`` edges under ``rst_n``. The slice releases it through a two-flop
 reset synchronizer. The sequence is given in the table below, in ``clk``
 cycles.
 

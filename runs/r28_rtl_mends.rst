@@ -215,7 +215,7 @@ with the mended RTL, so the slice's sign-off items, flat timing and the
 slice's pending row for lvs is now keyed on its wells item alone, and
 whether every other lvs item passes waits for the next whole sign-off of
 the slice. The design review of the changed specification (DR-98 to DR-103)
-left DR-98, DR-99 and DR-101 open. In a mutant draw of the branch with the
+left DR-99 and DR-101 open. In a mutant draw of the branch with the
 oldest-first picks alone, bit 0 of ``entry_rank`` in the bank's sampler
 stuck at 1 survived; it is not in the draw of the merged tree (30 of 30 and
 20 of 20 caught), and no test was added for it.
