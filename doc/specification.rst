@@ -167,6 +167,17 @@ highest priority first.
 Among ready passes of one kind whose bank may take a pass, and among misses
 waiting for a ``miss_`` credit, the oldest miss table entry goes first.
 
+The oldest entry of each pass kind is found in the cycle before it may issue
+and held in a register: the miss table gives each entry's readiness for the
+next cycle from its next state, and the bank that the cycle's FILL or INSTALL
+blocks is taken out. The priority between kinds and the read-out of the
+chosen entry's fields then start from that register. An allocation does not
+enter the choice, because the entry that it takes is free or freed by the
+cycle's response and is ready for no pass in the next cycle. The issue is
+the same in every cycle as with the choice made from the current state, and
+an RTL assertion compares each registered choice with the oldest ready entry
+of the current state in every cycle.
+
 No pass goes to a bank in the cycle after a FILL or INSTALL to that bank,
 because that slot belongs to the tag write (section 5.2). Passes to other banks
 may issue in that cycle. A LOOKUP returns its ``rdat_`` credit to the counter

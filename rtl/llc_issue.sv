@@ -20,7 +20,12 @@ module llc_issue (
   input  logic [3:0]        head_slot,
   output logic              take,
 
-  // Miss table
+  // Miss table: readiness in the next cycle, and in this one (read by
+  // the checks alone)
+  input  logic [15:0]       fill_ready_next,
+  input  logic [15:0]       evict_ready_next,
+  input  logic [15:0]       install_ready_next,
+  input  logic [15:0]       replay_ready_next,
   input  logic [15:0]       fill_ready,
   input  logic [15:0]       evict_ready,
   input  logic [15:0]       install_ready,
@@ -80,31 +85,66 @@ module llc_issue (
   import llc_pkg::*;
 
   // ------------------------------------------------------------------
-  // Candidates
+  // Oldest-first picks, registered a cycle ahead
   // ------------------------------------------------------------------
 
-  // The bank blocked after a tag write is kept per entry, from the pass
-  // chosen in the cycle before, so no compare leads the priority chain.
-  logic [15:0][7:0]  miss_bank;
+  // Within each kind the oldest ready entry whose bank took no FILL or
+  // INSTALL in the cycle before goes first. Replays keep requests to one
+  // line in order, and a pass waiting for a credit is not overtaken for
+  // ever by younger misses, which take the entries freed at the low
+  // indices. Each pick is found in the cycle before from the miss table's
+  // next-cycle readiness and from the bank that this cycle's FILL or
+  // INSTALL blocks, so the pick is a register and the priority and the
+  // read-out of the entry's fields start from it. Allocation does not
+  // change the age order of entries that can be ready in the next cycle.
   logic [15:0][15:0] same_bank;
-  logic [15:0]       bank_blocked;
-  logic [15:0]      fill_candidate;
-  logic [15:0]      evict_candidate;
-  logic [15:0]      install_candidate;
-  logic [15:0]      replay_candidate;
+  logic [15:0]       blocked_next;
+  logic [15:0]       fill_pick;
+  logic [15:0]       evict_pick;
+  logic [15:0]       install_pick;
+  logic [15:0]       replay_pick;
+  logic [15:0]       fill_pick_next;
+  logic [15:0]       evict_pick_next;
+  logic [15:0]       install_pick_next;
+  logic [15:0]       replay_pick_next;
 
-  for (genvar m = 0; m < 16; m++) begin : g_miss_bank
-    assign miss_bank[m] = 8'(1) << miss_line[m][2:0];
-
-    for (genvar k = 0; k < 16; k++) begin : g_same_bank
+  for (genvar m = 0; m < 16; m++) begin : g_same_bank
+    for (genvar k = 0; k < 16; k++) begin : g_column
       assign same_bank[m][k] = (miss_line[m][2:0] == miss_line[k][2:0]);
     end
+
+    assign blocked_next[m] = |(issue_done & same_bank[m]);
   end
 
-  assign fill_candidate    = fill_ready & ~bank_blocked;
-  assign evict_candidate   = evict_ready & ~bank_blocked;
-  assign install_candidate = install_ready & ~bank_blocked;
-  assign replay_candidate  = replay_ready & ~bank_blocked;
+  function automatic logic [15:0] oldest(input logic [15:0] ready,
+                                         input logic [15:0][15:0] older);
+    for (int m = 0; m < 16; m++) begin
+      logic [15:0] older_column;
+      for (int k = 0; k < 16; k++) begin
+        older_column[k] = older[k][m];
+      end
+      oldest[m] = ready[m] & ~|(ready & older_column);
+    end
+  endfunction
+
+  assign fill_pick_next    = oldest(fill_ready_next & ~blocked_next, miss_older);
+  assign evict_pick_next   = oldest(evict_ready_next & ~blocked_next, miss_older);
+  assign install_pick_next = oldest(install_ready_next & ~blocked_next, miss_older);
+  assign replay_pick_next  = oldest(replay_ready_next & ~blocked_next, miss_older);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_pick    <= '0;
+      evict_pick   <= '0;
+      install_pick <= '0;
+      replay_pick  <= '0;
+    end else begin
+      fill_pick    <= fill_pick_next;
+      evict_pick   <= evict_pick_next;
+      install_pick <= install_pick_next;
+      replay_pick  <= replay_pick_next;
+    end
+  end
 
   // ------------------------------------------------------------------
   // Fixed priority: fill, evict, install, replay, new lookup
@@ -118,46 +158,26 @@ module llc_issue (
   logic do_replay;
   logic do_new;
 
-  assign fill_any   = |fill_candidate;
+  assign fill_any   = |fill_pick;
   assign do_fill    = rdat_ok & fill_any;
-  assign do_evict   = ~do_fill & wb_ok & |evict_candidate;
-  assign do_install = ~do_fill & ~do_evict & rdat_ok & |install_candidate;
+  assign do_evict   = ~do_fill & wb_ok & |evict_pick;
+  assign do_install = ~do_fill & ~do_evict & rdat_ok & |install_pick;
   assign do_done    = do_fill | do_install;
-  assign do_replay  = ~do_fill & ~do_evict & ~do_install & rdat_ok & id_any & |replay_candidate;
+  assign do_replay  = ~do_fill & ~do_evict & ~do_install & rdat_ok & id_any & |replay_pick;
   assign do_new     = ~do_fill & ~do_evict & ~do_install & ~do_replay & rdat_ok & head_valid & free_any;
 
   // ------------------------------------------------------------------
   // Entries of the miss table passes
   // ------------------------------------------------------------------
 
-  logic [15:0] fill_pick;
-  logic [15:0] evict_pick;
-  logic [15:0] install_pick;
   logic [15:0] done_pick;
-  logic [15:0] replay_pick;
-
-  // Oldest first within each kind. Replays keep requests to one line in
-  // order, and a pass waiting for a credit is not overtaken for ever by
-  // younger misses, which take the entries freed at the low indices.
-  for (genvar m = 0; m < 16; m++) begin : g_pick
-    logic [15:0] older_column;
-
-    for (genvar k = 0; k < 16; k++) begin : g_column
-      assign older_column[k] = miss_older[k][m];
-    end
-
-    assign fill_pick[m]    = fill_candidate[m] & ~|(fill_candidate & older_column);
-    assign evict_pick[m]   = evict_candidate[m] & ~|(evict_candidate & older_column);
-    assign install_pick[m] = install_candidate[m] & ~|(install_candidate & older_column);
-    assign replay_pick[m]  = replay_candidate[m] & ~|(replay_candidate & older_column);
-  end
 
   // A FILL and an INSTALL never issue together, so one pick serves both
   assign done_pick = fill_pick | ({16{~fill_any}} & install_pick);
 
-  assign issue_replay = {16{do_replay}} & replay_pick;
-  assign issue_evict  = {16{do_evict}} & evict_pick;
-  assign issue_done   = {16{do_done}} & done_pick;
+  assign issue_replay    = {16{do_replay}} & replay_pick;
+  assign issue_evict     = {16{do_evict}} & evict_pick;
+  assign issue_done      = {16{do_done}} & done_pick;
 
   // ------------------------------------------------------------------
   // Pass fields
@@ -186,7 +206,7 @@ module llc_issue (
   source_t                      issue_source;
 
   for (genvar m = 0; m < 16; m++) begin : g_miss_source
-    assign miss_source[m] = {miss_bank[m], miss_write[m], miss_line[m], miss_sig[m],
+    assign miss_source[m] = {8'(1) << miss_line[m][2:0], miss_write[m], miss_line[m], miss_sig[m],
                              miss_slot[m], miss_way[m], miss_fill_entry[m], 4'(m)};
   end
 
@@ -241,7 +261,6 @@ module llc_issue (
       pass_way      <= '0;
       pass_sig      <= '0;
       pass_allocate <= 1'b0;
-      bank_blocked  <= '0;
     end else begin
       pass_valid    <= issue_source.bank;
       pass_kind     <= issue_kind;
@@ -251,9 +270,6 @@ module llc_issue (
       pass_way      <= issue_source.way;
       pass_sig      <= issue_source.sig;
       pass_allocate <= lookup_allocate;
-      for (int m = 0; m < 16; m++) begin
-        bank_blocked[m] <= |(issue_done & same_bank[m]);
-      end
     end
   end
 
@@ -347,5 +363,26 @@ module llc_issue (
 
   assert property (@(posedge clk) disable iff (!rst_n) ((pass_valid & (pass_valid - 8'd1)) == 8'd0));
   assert property (@(posedge clk) disable iff (!rst_n) !(issue_any && |(blocked & issue_source.bank)));
+
+  // Each registered pick is the oldest entry of its kind that is ready in
+  // this cycle, by the miss table's state, and whose bank is not blocked
+  logic [15:0] bank_blocked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_blocked <= '0;
+    end else begin
+      bank_blocked <= blocked_next;
+    end
+  end
+
+  a_fill_pick : assert property (@(posedge clk) disable iff (!rst_n)
+    fill_pick == oldest(fill_ready & ~bank_blocked, miss_older));
+  a_evict_pick : assert property (@(posedge clk) disable iff (!rst_n)
+    evict_pick == oldest(evict_ready & ~bank_blocked, miss_older));
+  a_install_pick : assert property (@(posedge clk) disable iff (!rst_n)
+    install_pick == oldest(install_ready & ~bank_blocked, miss_older));
+  a_replay_pick : assert property (@(posedge clk) disable iff (!rst_n)
+    replay_pick == oldest(replay_ready & ~bank_blocked, miss_older));
 
 endmodule

@@ -50,11 +50,16 @@ module llc_miss_table (
   input  logic              miss_ok,
   output logic              miss_spend,
 
-  // Entry state for the issue
+  // Entry state for the issue: readiness in this cycle, and in the
+  // next cycle as this cycle's issue and events leave it
   output logic [15:0]       fill_ready,
   output logic [15:0]       evict_ready,
   output logic [15:0]       install_ready,
   output logic [15:0]       replay_ready,
+  output logic [15:0]       fill_ready_next,
+  output logic [15:0]       evict_ready_next,
+  output logic [15:0]       install_ready_next,
+  output logic [15:0]       replay_ready_next,
   output logic [15:0][15:0] older,
   output logic [15:0][37:0] line,
   output logic [15:0]       write,
@@ -399,11 +404,49 @@ module llc_miss_table (
     end
   end
 
+  assign replay_ready_next = replay_release & ~issue_replay;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_ready <= '0;
     end else begin
-      replay_ready <= replay_release & ~issue_replay;
+      replay_ready <= replay_ready_next;
+    end
+  end
+
+  // Readiness in the next cycle, from the next state of each entry, so
+  // that the issue can register its oldest-first picks a cycle ahead.
+  // Allocation is left out: it takes an entry that is free or freed by
+  // this cycle's response, and such an entry is ready for no pass in the
+  // next cycle either way.
+  logic [ENTRIES-1:0] read_miss_next;
+  logic [ENTRIES-1:0] write_miss_next;
+  logic [ENTRIES-1:0] victim_dirty_next;
+  logic [ENTRIES-1:0] evict_issued_next;
+  logic [ENTRIES-1:0] fill_arrived_next;
+  logic [ENTRIES-1:0] done_issued_next;
+  logic [ENTRIES-1:0] fill_owned;
+  logic [ENTRIES-1:0] miss_now;
+  logic [ENTRIES-1:0] leave_now;
+
+  always_comb begin
+    for (int m = 0; m < ENTRIES; m++) begin
+      miss_now[m]          = resp_onehot[m] & resp_miss;
+      leave_now[m]         = free_now[m] | (resp_onehot[m] & resp_wait) | issue_replay[m];
+      read_miss_next[m]    = (miss_now[m] & ~write[m]) | (is_read_miss[m] & ~leave_now[m] & ~miss_now[m]);
+      write_miss_next[m]   = (miss_now[m] & write[m]) | (is_write_miss[m] & ~leave_now[m] & ~miss_now[m]);
+      fill_owned[m]        = fill_arrive & is_read_miss[m] & (entry_miss_id[m] == fill_id);
+      victim_dirty_next[m] = miss_now[m] ? resp_victim_dirty : victim_dirty[m];
+      evict_issued_next[m] = ~miss_now[m] & (evict_issued[m] | issue_evict[m]);
+      fill_arrived_next[m] = ~miss_now[m] & (fill_arrived[m] | fill_owned[m]);
+      done_issued_next[m]  = ~miss_now[m] & (done_issued[m] | issue_done[m]);
+
+      fill_ready_next[m]    = read_miss_next[m] & fill_arrived_next[m] & ~done_issued_next[m]
+                            & (~victim_dirty_next[m] | evict_issued_next[m]);
+      evict_ready_next[m]   = (read_miss_next[m] | write_miss_next[m]) & victim_dirty_next[m]
+                            & ~evict_issued_next[m];
+      install_ready_next[m] = write_miss_next[m] & ~done_issued_next[m]
+                            & (~victim_dirty_next[m] | evict_issued_next[m]);
     end
   end
 
@@ -447,31 +490,24 @@ module llc_miss_table (
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < ENTRIES; m++) begin
-      if (resp_onehot[m] && resp_miss) begin
-        way[m]          <= resp_way;
-        victim_dirty[m] <= resp_victim_dirty;
-        victim_tag[m]   <= resp_victim_tag;
-        evict_issued[m] <= 1'b0;
-        wb_left[m]      <= 1'b0;
-        miss_sent[m]    <= 1'b0;
-        fill_arrived[m] <= 1'b0;
-        done_issued[m]  <= 1'b0;
+      victim_dirty[m] <= victim_dirty_next[m];
+      evict_issued[m] <= evict_issued_next[m];
+      fill_arrived[m] <= fill_arrived_next[m];
+      done_issued[m]  <= done_issued_next[m];
+      if (miss_now[m]) begin
+        way[m]        <= resp_way;
+        victim_tag[m] <= resp_victim_tag;
+        wb_left[m]    <= 1'b0;
+        miss_sent[m]  <= 1'b0;
       end else begin
-        if (issue_evict[m]) begin
-          evict_issued[m] <= 1'b1;
-        end
         if (evict_now[m]) begin
           wb_left[m] <= 1'b1;
         end
         if (send[m]) begin
           miss_sent[m] <= 1'b1;
         end
-        if (fill_arrive && is_read_miss[m] && (entry_miss_id[m] == fill_id)) begin
-          fill_arrived[m] <= 1'b1;
-          fill_entry[m]   <= fill_index;
-        end
-        if (issue_done[m]) begin
-          done_issued[m] <= 1'b1;
+        if (fill_owned[m]) begin
+          fill_entry[m] <= fill_index;
         end
       end
     end

@@ -134,6 +134,10 @@ module llc_slice (
   logic [15:0]       evict_ready;
   logic [15:0]       install_ready;
   logic [15:0]       replay_ready;
+  logic [15:0]       fill_ready_next;
+  logic [15:0]       evict_ready_next;
+  logic [15:0]       install_ready_next;
+  logic [15:0]       replay_ready_next;
   logic [15:0][15:0] miss_older;
   logic [15:0][37:0] miss_line;
   logic [15:0]       miss_write;
@@ -351,6 +355,10 @@ module llc_slice (
     .evict_ready       (evict_ready),
     .install_ready     (install_ready),
     .replay_ready      (replay_ready),
+    .fill_ready_next   (fill_ready_next),
+    .evict_ready_next  (evict_ready_next),
+    .install_ready_next(install_ready_next),
+    .replay_ready_next (replay_ready_next),
     .older             (miss_older),
     .line              (miss_line),
     .write             (miss_write),
@@ -394,6 +402,10 @@ module llc_slice (
     .evict_ready     (evict_ready),
     .install_ready   (install_ready),
     .replay_ready    (replay_ready),
+    .fill_ready_next (fill_ready_next),
+    .evict_ready_next(evict_ready_next),
+    .install_ready_next(install_ready_next),
+    .replay_ready_next(replay_ready_next),
     .miss_older      (miss_older),
     .miss_line       (miss_line),
     .miss_write      (miss_write),
