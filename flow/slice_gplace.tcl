@@ -232,6 +232,7 @@ proc pin_point {iterm} {
   return [list $x $y]
 }
 set balanced 0
+set behind_inverter 0
 foreach entry $::env(SLICE_BALANCE_MODULES) {
   lassign [split $entry :] prefix fraction
   if {$fraction eq ""} {
@@ -242,6 +243,27 @@ foreach entry $::env(SLICE_BALANCE_MODULES) {
     set net [output_net $inst]
     set driver [input_driver $inst]
     if {$net eq "NULL" || $driver eq "NULL"} continue
+    # The scan flops have only QN, so synthesis puts an inverter after a
+    # register whose loads take its Q. Taken as the register's one load,
+    # that inverter held the register where it stood: in run r28 the east
+    # down-data register stood at x = 424 um (median), west of every east
+    # bank, and missed setup by 346.1 ps on 843 bank pins after placement.
+    # The loads are therefore found behind such an inverter, and it moves
+    # with its register.
+    set partner NULL
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] == 1} {
+      set sink_inst [[lindex $sinks 0] getInst]
+      if {[regexp {^INV} [[$sink_inst getMaster] getName]] && [output_net $sink_inst] ne "NULL"} {
+        set partner $sink_inst
+        set net [output_net $sink_inst]
+      }
+    }
     lassign [loads_through_buffers $net] buffers loads
     if {![llength $loads]} continue
     set x 0
@@ -262,10 +284,14 @@ foreach entry $::env(SLICE_BALANCE_MODULES) {
       remove_buffers {*}[sta_cells $buffers]
     }
     $inst setLocation $x $y
+    if {$partner ne "NULL"} {
+      $partner setLocation $x $y
+      incr behind_inverter
+    }
     incr balanced
   }
 }
-puts "balance move: $balanced registers"
+puts "balance move: $balanced registers, $behind_inverter of them with the inverter after them"
 
 # Fan-out trees
 # Repair buffers a net from its loads upward, so on a net with hundreds of
