@@ -116,12 +116,13 @@ module llc_issue (
     assign blocked_next[m] = |(issue_done & same_bank[m]);
   end
 
+  // The age matrix comes in flat, bit 16 k + m set when k is older than m
   function automatic logic [15:0] oldest(input logic [15:0] ready,
-                                         input logic [15:0][15:0] older);
+                                         input logic [255:0] older);
+    logic [15:0] older_column;
     for (int m = 0; m < 16; m++) begin
-      logic [15:0] older_column;
       for (int k = 0; k < 16; k++) begin
-        older_column[k] = older[k][m];
+        older_column[k] = older[16 * k + m];
       end
       oldest[m] = ready[m] & ~|(ready & older_column);
     end
