@@ -47,6 +47,8 @@ parasitics are placement estimates.
    r27   llc_slice placement        +0.09     0       n/a      736 gcells n/a    1,139.50 x 583.16 um r27_bank_margin_mouth.rst
    r28   llc_bank  GDS, sign-off    +5.5      0       +5.8     0          0      272.376 x 230.58 um  r28_rtl_mends.rst
    r28   llc_slice placement        -479.8    -312391 n/a      0 gcells   n/a    1,139.50 x 583.16 um r28_rtl_mends.rst
+   r29   llc_slice global route     -38.5     -1001   -15.3    0          n/a    1,139.50 x 583.16 um r29_registered_picks.rst
+   r29   llc_slice clock tree       -123.1    -3401   +9.7     n/a        n/a    1,139.50 x 583.16 um r29_registered_picks.rst
    ===== ========= ================ ========= ======= ======== ========== ====== ==================== =====================================
 
 Hold before the clock tree is not judged. The bank's overflow comes from a
@@ -98,4 +100,8 @@ bank of r27, with the blockage at the centre mouth; its overflow is the
 count of overflowing gcells of a route with three congestion passes. The bank
 of r28 is rebuilt with the mended RTL and timed by its whole sign-off,
 which passes. The slice of r28 is timed like that of r27, with the mended
-top RTL against the bank of r28 (TNS in ps).
+top RTL against the bank of r28 (TNS in ps). The slice of r29 has two rows: the
+global route of ``build/slice_pick`` (registered picks, the flow before the
+placement mend of r29), timed on the router's parasitics after its repair
+rounds like r24, and the tree stage of ``build/slice_pick2`` (both), timed
+like r25, whose global route had not ended at the record.
