@@ -57,9 +57,10 @@ After both builds had started, the project's X-propagation check
 indexed the packed age matrix with loop variables. Commit bbc7a7d passes
 the matrix as a flat vector. Yosys proves the issue module of bbc7a7d
 equivalent to that of 286512f (``equiv_make``, ``equiv_simple -seq 2``,
-``equiv_induct``: 2,410 equivalence cells proven, none unproven), and every
-bench run prints the same lines again; the builds of this record ran the
-RTL of 286512f.
+``equiv_induct``: 2,410 equivalence cells proven, none unproven), every
+bench run prints the same lines again, and the function checks pass on
+bbc7a7d as well (``--out build/ci/pick_fn2``: coverage 100%, mutants 30 of
+30 and 20 of 20); the builds of this record ran the RTL of 286512f.
 
 Half registers behind an inverter
 =================================
