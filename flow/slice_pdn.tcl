@@ -119,11 +119,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 set lower_gap [tcl::mathfunc::max {*}$lower_gap]
 set upper_gap [tcl::mathfunc::max {*}$upper_gap]
 
+# pdngen widens a bank's obstructions by the halo in the bank's own frame,
+# and its grid area by the halo in the die's frame. A top halo on the upper
+# banks, mirrored about x, therefore also cut the core grid's M5 straps
+# 6.4 um short of their bottom edge: in run r30 the spine's top nine rows
+# under them took their supply along the M1 and M2 rails from the
+# channels alone, 432 mV of static drop (61.8%) at the clock gates of the
+# read data register. The upper banks have no halo, and the core grid's
+# M7 stubs that this leaves in the north margin over them are taken out
+# below.
 foreach {orient mirrored halo} [list \
     R0   0 [list 0 $lower_gap 0 0] \
     MY   1 [list 0 $lower_gap 0 0] \
-    MX   0 [list 0 0 0 $upper_gap] \
-    R180 1 [list 0 0 0 $upper_gap]] {
+    MX   0 [list 0 0 0 0] \
+    R180 1 [list 0 0 0 0]] {
   set middle [expr {$mirrored ? $bank_width - $pin_middle : $pin_middle}]
   set offset [expr {fmod($middle - $bank_pair / 2.0, $m7_pitch)}]
   define_pdn_grid -name bank_$orient -macro -cells llc_bank -orient $orient \
@@ -137,10 +146,60 @@ foreach {orient mirrored halo} [list \
 
 pdngen
 
+# Core grid stubs in the north margin: M7 pieces that lie wholly between
+# an upper bank's top edge and the die's north edge, and their vias. The
+# banks' own M7 straps cross that edge and stay.
+set block [ord::get_db_block]
+set margins {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $bank_master && [$inst getOrient] in {MX R180}} {
+    set box [$inst getBBox]
+    lappend margins [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]]
+  }
+}
+set stubs {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} {
+        continue
+      }
+      foreach margin $margins {
+        lassign $margin x0 y0 x1 y1
+        if {[$wire yMin] >= $y0 && [$wire xMin] >= $x0 && [$wire xMax] <= $x1} {
+          lappend stubs $wire
+          break
+        }
+      }
+    }
+  }
+}
+set stub_vias {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        continue
+      }
+      set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+      foreach stub $stubs {
+        if {$x >= [$stub xMin] && $x <= [$stub xMax] && $y >= [$stub yMin] && $y <= [$stub yMax]} {
+          lappend stub_vias $wire
+          break
+        }
+      }
+    }
+  }
+}
+foreach wire [concat $stub_vias $stubs] {
+  odb::dbSBox_destroy $wire
+}
+puts "north margin: [llength $stubs] core M7 stubs and [llength $stub_vias] vias removed"
+
 # Edge pins against supply straps: north pins on M7 against the M7
 # straps that reach their run from the spine top to the north edge, west
 # pins on M6 against the spine's M6 straps
-set block [ord::get_db_block]
 set spine_top [$die yMax]
 foreach inst [$block getInsts] {
   if {[$inst getMaster] eq $bank_master && [[$inst getBBox] yMin] > [$die yMax] / 2} {
