@@ -81,7 +81,13 @@ SLICE_REGIONS :=
 SLICE_REPAIR_DONT_USE := $(filter-out SDF*,$(SLICE_DONT_USE)) SDFL* *_ASAP7_75t_SL
 # registers with this many loads or more move to the middle of their loads
 SLICE_FANOUT_MOVE     := 100
-# nets with that many loads get a tree by place, this many loads a buffer
+# nets with this many loads get a tree by place, with SLICE_FANOUT_GROUP
+# loads a buffer. Left to repair, a net of 30 to 60 loads along the spine
+# became a chain: in run r30 the miss ID select reached u_miss_table.id
+# through nine BUFx6f in series, each feeding three to six loads (-49 ps
+# at sign-off), and the fill pick reached u_issue.evict_pick through a
+# chain of three (-101 ps).
+SLICE_FANOUT_TREE     := 32
 SLICE_FANOUT_GROUP    := 16
 SLICE_FANOUT_BUFFER   := BUFx6f_ASAP7_75t_L
 # registers placed between their input's driver (0) and their loads (1)
@@ -170,7 +176,7 @@ export PLATFORM_DIR SLICE_SDC SLICE_LIBS SLICE_CELL_LEFS SLICE_THREADS
 export SLICE_CHANNEL SLICE_SPINE SLICE_EDGE_X SLICE_EDGE_Y SLICE_HALO
 export SLICE_STRAP_PITCH SLICE_M7_PITCH SLICE_M7_WIDTH SLICE_M7_PAIR SLICE_BANK_M7_PAIR SLICE_M8_PITCH SLICE_BUMP_PITCH SLICE_BUMP_PAD
 export SLICE_PIN_STEP
-export SLICE_DENSITY SLICE_ROUTABILITY SLICE_MOUTH_KEEPOUT SLICE_FANOUT_MOVE SLICE_FANOUT_GROUP SLICE_FANOUT_BUFFER SLICE_BALANCE_MODULES SLICE_TRUNK_BUFFER SLICE_TRUNK_PITCH SLICE_TRUNK_WIDTH SLICE_TRUNK_PIN_LIMIT
+export SLICE_DENSITY SLICE_ROUTABILITY SLICE_MOUTH_KEEPOUT SLICE_FANOUT_MOVE SLICE_FANOUT_TREE SLICE_FANOUT_GROUP SLICE_FANOUT_BUFFER SLICE_BALANCE_MODULES SLICE_TRUNK_BUFFER SLICE_TRUNK_PITCH SLICE_TRUNK_WIDTH SLICE_TRUNK_PIN_LIMIT
 export SLICE_BANK_INSERTION SLICE_LAYER_ADJUSTMENT SLICE_M6_ADJUSTMENT SLICE_NORTH_ADJUSTMENT SLICE_CHANNEL_ADJUSTMENT SLICE_CHANNEL_EDGE SLICE_GROUTE_REPAIR SLICE_GROUTE_SETUP SLICE_GROUTE_HOLD SLICE_GROUTE_CRITICAL
 export SLICE_FAST_LIBS SLICE_TYPICAL_LIBS
 export SLICE_FLOW := flow
@@ -264,7 +270,7 @@ $(SLICE_DIR)/2_5_taps.odb: $(SLICE_STAMPS)/taps.sha
 
 # Response merge by spine half, channel guides, spine regions and global
 # placement
-$(eval $(call slice_stamp,gplace,flow/slice_merge.py flow/slice_guides.py flow/slice_regions.py flow/slice_gplace.tcl $(SLICE_COMMON) $(SLICE_DIR)/2_5_taps.odb,$(SLICE_DENSITY) $(SLICE_ROUTABILITY) $(SLICE_MOUTH_KEEPOUT) $(SLICE_FANOUT_MOVE) $(SLICE_FANOUT_GROUP) $(SLICE_FANOUT_BUFFER) $(SLICE_BALANCE_MODULES) $(SLICE_REPAIR_DONT_USE) $(SLICE_REGIONS)))
+$(eval $(call slice_stamp,gplace,flow/slice_merge.py flow/slice_guides.py flow/slice_regions.py flow/slice_gplace.tcl $(SLICE_COMMON) $(SLICE_DIR)/2_5_taps.odb,$(SLICE_DENSITY) $(SLICE_ROUTABILITY) $(SLICE_MOUTH_KEEPOUT) $(SLICE_FANOUT_MOVE) $(SLICE_FANOUT_TREE) $(SLICE_FANOUT_GROUP) $(SLICE_FANOUT_BUFFER) $(SLICE_BALANCE_MODULES) $(SLICE_REPAIR_DONT_USE) $(SLICE_REGIONS)))
 $(SLICE_DIR)/3_1_gplace.odb: $(SLICE_STAMPS)/gplace.sha
 	$(call slice_run,3_1_gplace,$(SLICE_PYTHON) flow/slice_merge.py \
 	  $(SLICE_DIR)/2_5_taps.odb $(SLICE_DIR)/3_1_merge.tmp.odb && \

@@ -138,7 +138,9 @@ proc loads_through_buffers {net} {
       foreach load [$n getITerms] {
         if {![$load isInputSignal]} continue
         set inst [$load getInst]
-        if {[regexp {^BUF} [[$inst getMaster] getName]] && [output_net $inst] ne "NULL"} {
+        # A port's buffer, which the floorplan put there, counts as a load.
+        if {[regexp {^BUF} [[$inst getMaster] getName]] && [output_net $inst] ne "NULL"
+            && ![llength [[output_net $inst] getBTerms]]} {
           lappend buffers $inst
           lappend next [output_net $inst]
         } else {
@@ -156,11 +158,30 @@ proc sta_cells {insts} {
   return [lmap inst $insts {get_cells [string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]}]
 }
 
-# Synthesis buffers
-# The resizer's buffers from synthesis go first, so that every net below
-# is buffered from its placed loads. Port buffers and the scan enable's
-# split stay.
-remove_buffers
+# Placer buffers
+# The buffers that timing-driven placement put in go, so that every net
+# below is buffered from its placed loads. The floorplan's port buffers
+# stay: in run r30 a remove_buffers given no list took them out on every
+# port whose net was not held, and 52 ports met logic unbuffered. The scan
+# enable's column buffers stay too.
+set placer_buffers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^BUF} [[$inst getMaster] getName]] || [string match scan_enable_* [$inst getName]]} continue
+  set at_port 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]]} {
+      set at_port 1
+    }
+  }
+  if {!$at_port} {
+    lappend placer_buffers $inst
+  }
+}
+puts "placer buffers: [llength $placer_buffers] removed"
+if {[llength $placer_buffers]} {
+  remove_buffers {*}[sta_cells $placer_buffers]
+}
 
 set moved 0
 foreach inst [$block getInsts] {
@@ -298,7 +319,7 @@ puts "balance move: $balanced registers, $behind_inverter of them with the inver
 # loads along the spine it strings its buffers in series. In run r24 (fifth
 # build) the fill entry select u_issue.context_stage[3][5] (2,305 loads)
 # reached the west down-data register through 27 buffers in a row, 880 ps
-# at global route. A net with SLICE_FANOUT_MOVE loads or more, found
+# at global route. A net with SLICE_FANOUT_TREE loads or more, found
 # through buffers, therefore first gets a tree by place: its loads are
 # halved along the longer side of their box until each group holds at most
 # SLICE_FANOUT_GROUP, each group gets a buffer at its centre, and so on up
@@ -315,6 +336,9 @@ proc sta_pin {iterm} {
   return $pin
 }
 proc centre {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    return [pin_point $iterm]
+  }
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -348,13 +372,23 @@ if {$group_size > 0} {
     set net [output_net $inst]
     if {$net eq "NULL" || $net eq $enable_net || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
     lassign [loads_through_buffers $net] buffers loads
-    if {[llength $loads] < $fanout_limit} continue
-    lappend fanout_nets [list $inst $buffers $loads]
+    if {[llength $loads] < $::env(SLICE_FANOUT_TREE)} continue
+    lappend fanout_nets [list [$inst getName] $buffers $loads]
   }
+  # The scan enable, split by column above, gets its tree the same way:
+  # left to repair, the port's net to the column buffers of run r30 became
+  # one chain of 146 buffers along the spine (shift setup -2,647 ps at SS).
+  set enable_loads {}
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend enable_loads $iterm
+    }
+  }
+  lappend fanout_nets [list [$enable_net getName] {} $enable_loads]
 }
 set tree_count 0
 foreach entry $fanout_nets {
-  lassign $entry inst buffers loads
+  lassign $entry name buffers loads
   if {[llength $buffers]} {
     remove_buffers {*}[sta_cells $buffers]
   }
@@ -385,7 +419,7 @@ foreach entry $fanout_nets {
     set loads $next
     incr levels
   }
-  puts [format "fan-out tree: %s, %d levels, %d buffers" [$inst getName] $levels [expr {$tree_count - $first}]]
+  puts [format "fan-out tree: %s, %d levels, %d buffers" $name $levels [expr {$tree_count - $first}]]
 }
 puts "fan-out tree: [llength $fanout_nets] nets, $tree_count buffers"
 
