@@ -91,7 +91,7 @@ SLICE_FANOUT_TREE     := 32
 SLICE_FANOUT_GROUP    := 16
 SLICE_FANOUT_BUFFER   := BUFx6f_ASAP7_75t_L
 # registers placed between their input's driver (0) and their loads (1)
-SLICE_BALANCE_MODULES := u_down_data_centre:0 u_down_data_west:1 u_down_data_east:1 u_ingress_queue.in_line:0.9
+SLICE_BALANCE_MODULES := u_down_data_centre:0 u_down_data_west:1 u_down_data_east:1
 # Soft blockage at upper channel mouths: half width and depth in um, then
 # the mouths by index from the west. Placed against the bank's tree-stage
 # views in run r27, the flow without it left 3,220 overflowing gcells in a

@@ -224,31 +224,19 @@ puts "fan-out move: $moved drivers with $fanout_limit loads or more"
 # (0) to the centre of their loads' pins (1). The central down-data
 # register stands at its mux (0), since its output has a whole cycle of
 # wire to the half registers, and those stand among their banks' pins (1),
-# since the banks keep most of the next cycle. A name matches a module or
-# a register array (NAME. or NAME[). The request line register
-# u_ingress_queue.in_line takes the req_ address with 430 ps of input delay
-# and a capture edge some 500 ps into the tree, but its compares at the
-# miss table have one cycle: in run r30 it stood at x = 210 um beside the
-# req_ pins, 550 um west of them, and seven BUFx16f took 556 ps to reach
-# them (-163.0 ps at sign-off). It stands nine tenths of the way to them.
+# since the banks keep most of the next cycle.
 proc input_driver {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [$iterm getNet] ne "NULL"} {
       set net [$iterm getNet]
-      set last NULL
       while {1} {
         set driver NULL
         foreach other [$net getITerms] {
           if {[$other isOutputSignal]} { set driver [$other getInst] }
         }
-        # A register loaded from an input port counts from the port's buffer.
-        if {$driver eq "NULL" && [llength [$net getBTerms]]} {
-          return $last
-        }
         if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
           return $driver
         }
-        set last $driver
         set net [[$driver findITerm A] getNet]
       }
     }
@@ -272,10 +260,7 @@ foreach entry $::env(SLICE_BALANCE_MODULES) {
     set fraction 0.5
   }
   foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[string range $name 0 [string length $prefix]-1] ne $prefix
-        || [string index $name [string length $prefix]] ni {. [}
-        || ![[$inst getMaster] isSequential]} continue
+    if {![string match "${prefix}.*" [$inst getName]] || ![[$inst getMaster] isSequential]} continue
     set net [output_net $inst]
     set driver [input_driver $inst]
     if {$net eq "NULL" || $driver eq "NULL"} continue
