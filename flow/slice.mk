@@ -82,12 +82,13 @@ SLICE_REPAIR_DONT_USE := $(filter-out SDF*,$(SLICE_DONT_USE)) SDFL* *_ASAP7_75t_
 # registers with this many loads or more move to the middle of their loads
 SLICE_FANOUT_MOVE     := 100
 # nets with this many loads get a tree by place, with SLICE_FANOUT_GROUP
-# loads a buffer. Left to repair, a net of 30 to 60 loads along the spine
-# became a chain: in run r30 the miss ID select reached u_miss_table.id
-# through nine BUFx6f in series, each feeding three to six loads (-49 ps
-# at sign-off), and the fill pick reached u_issue.evict_pick through a
-# chain of three (-101 ps).
-SLICE_FANOUT_TREE     := 32
+# loads a buffer. Left to repair, nets of 30 to 60 loads along the spine
+# became chains in run r30 (nine BUFx6f in series from the miss ID select
+# to u_miss_table.id, -49 ps at sign-off), but trees from 32 loads placed
+# worse in run r31 (313 nets, 3,379 buffers; -486.3 ps and -152.9 ns of
+# TNS after detailed placement, against -533.7 ps and -100.5 ns from 100
+# loads, both with the same wire estimates), so trees start at 100.
+SLICE_FANOUT_TREE     := 100
 SLICE_FANOUT_GROUP    := 16
 SLICE_FANOUT_BUFFER   := BUFx6f_ASAP7_75t_L
 # registers placed between their input's driver (0) and their loads (1)
