@@ -210,8 +210,50 @@ next build.
 The static drop is new as well: the worst point is a top clock gate at
 (438.3, 341.6) um in the spine's top rows under bank 6, not a bank pin as
 in the command's fault listed since r15, and it reads 432 mV. Its cause
-was not traced in this run, and the own drop check was not run on r30.
+is traced at the end of this record.
 
 The n-wells of the lvs check lie inside the upper banks, as in r18. The
 own check (``scripts/check_wells.py`` on this run's GDS) finds every one
 of the 16,922 merged n-wells with a drawn n-tap.
+
+Items that had not reported
+===========================
+
+The whole sign-off stopped with its session before the routing, clocks,
+sdc, constrained, exceptions, levels, goals and faults checks reported.
+They ran again alone on the same layout (``signoff run
+signoff/llc_slice.toml -D slice_dir=build/slice_pick2 --out
+build/signoff_slice_r30_rest --only
+routing,clocks,sdc,constrained,exceptions,levels,goals,faults -j 4``,
+2 hours 9 minutes):
+
+.. table:: The remaining items of r30's sign-off
+
+   ============ ======= ============================================================
+   Check        Result  Detail
+   ============ ======= ============================================================
+   sdc          pass    21 of 21 items
+   constrained  pass    19 of 19 items
+   exceptions   pass    3 of 3 items
+   routing      fail    the detailed route's 12 markers: 4 shorts, 6 end-of-line
+                        keep-outs on M4 and M6, 2 cut spacings on V3 and V4
+   clocks       open    clock slew 90.1 ps at TT against 60 ps on 109 register
+                        clock pins (``u_ingress_queue.in_write``), in both modes;
+                        port register skew and insertion pass
+   levels       open    the bank's sign-off report (run r28) passes, but files
+                        that it read have changed since (``rtl/llc_issue.sv``,
+                        ``rtl/llc_miss_table.sv``, ``rtl/llc_shadow_sync.sv``,
+                        ``rtl/llc_slice.sv``)
+   goals        error   a run of these checks alone measures no bench figures,
+                        so the goals cannot be judged outside a whole sign-off
+   faults       n/a     no planted fault is listed
+   ============ ======= ============================================================
+
+The lvs check alone was run once more on this GDS (``--only lvs``,
+12 minutes) and gave the same 9,960 n-wells and four shorts.
+
+The static drop was traced after this record's first version: the own
+check (``make check-ir``, STA's default activity) reads 49.4% on VDD and
+54.5% on VSS at top cells in the same rows, and the cause is the core
+grid's M5 straps, which stop 6.4 um short of the upper banks; run r31
+gives the analysis and the mend.
