@@ -31,39 +31,7 @@ proc slice_read_db {} {
   slice_read_views_libs
   read_db $::env(SLICE_IN_DB)
   read_sdc $::env(SLICE_SDC)
-  slice_set_rc
-}
-
-# Wire estimates
-# The platform's layer values come from small blocks. On the routed slice
-# of run r30 the extracted wire capacitance of 3,846 sampled nets exceeded
-# the placement estimate by 14% on nets under 5 um, 21% at 20 to 50 um and
-# 31 to 34% at 50 to 200 um, and setup read -163.0 ps extracted against
-# -73.5 ps estimated on the same placement (u_ingress_queue.in_line[11] to
-# arrive_miss_hold[8]). Each layer's capacitance is therefore scaled by
-# 1.25 for every estimate before extraction.
-proc slice_set_rc {} {
-  set scale 1.25
-  set file [open $::env(PLATFORM_DIR)/setRC.tcl]
-  set text [read $file]
-  close $file
-  set layers 0
-  foreach line [split $text \n] {
-    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} \
-           $line -> layer resistance capacitance]} {
-      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
-      incr layers
-    } elseif {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)\s*$} $line -> via resistance]} {
-      set_layer_rc -via $via -resistance $resistance
-    } elseif {[regexp {^\s*(#.*)?$} $line] || [regexp {^\s*set_wire_rc\s} $line]} {
-      continue
-    } else {
-      error "setRC.tcl: line not understood: $line"
-    }
-  }
-  if {$layers != 7} {
-    error "setRC.tcl: $layers layer values instead of 7"
-  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -signal -layers {M2 M3 M4 M5 M6 M7}
   set_wire_rc -clock -layer M5
 }

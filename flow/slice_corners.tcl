@@ -16,7 +16,9 @@ proc slice_read_db_corners {} {
   read_liberty -corner fast $::env(BANK_FAST_LIB)
   read_db $::env(SLICE_IN_DB)
   read_sdc $::env(SLICE_SDC)
-  slice_set_rc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -signal -layers {M2 M3 M4 M5 M6 M7}
+  set_wire_rc -clock -layer M5
 }
 
 
