@@ -51,6 +51,7 @@ parasitics are placement estimates.
    r29   llc_slice clock tree       -123.1    -3401   +9.7     n/a        n/a    1,139.50 x 583.16 um r29_registered_picks.rst
    r30   llc_slice global route     -48.3     -5219   -8.5     0          n/a    1,139.50 x 583.16 um r30_slice_routed.rst
    r30   llc_slice GDS              -163.0    -11137  -7.5     0          12     1,139.50 x 583.16 um r30_slice_routed.rst
+   r31   llc_slice global route     -152.9    -21000  -25.8    0          n/a    1,139.50 x 583.16 um r31_slice_rebuild.rst
    ===== ========= ================ ========= ======= ======== ========== ====== ==================== =====================================
 
 Hold before the clock tree is not judged. The bank's overflow comes from a
@@ -110,4 +111,7 @@ like r25, whose global route had not ended at the record. The slice of r30
 is that tree, timed on the router's parasitics after the repair rounds at
 global route, and at its final stage on extracted parasitics (setup at SS,
 hold at FF, each corner on its own copy), with the detailed router's
-marker count.
+marker count. The slice of r31 is rebuilt from synthesis with the grid,
+port buffer and scan enable mends; its row is ``build/slice_r31b``
+(estimates as before), timed on the router's parasitics after the slew
+round at global route.

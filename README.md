@@ -16,31 +16,37 @@ The design is **not signed off**, and no release has been made: release
 levels. The bank partition `llc_bank` is signed off on the bank rebuilt
 from the committed flow with the mended RTL in run r28 (SIGNOFF PASS, 28
 checks, setup +5.5 ps at SS, hold +5.8 ps at FF, drc and lvs clean, die
-area 62,804.5 um2). Flat timing has not yet confirmed its margins. The
-slice `llc_slice` is open. Its layout of run r30 carries the mended RTL of
-r28 and the issue picks registered a cycle ahead (r29), routed against the
-bank of r28, and was built at tag `r30-build` (commit 487d929 with the
-flow commits 7a7c3a8 and c3a1ae1 applied). Extracted, it misses setup by
-163.0 ps at SS (TNS -11.1 ns) after the Vt-swap round and hold by 7.5 ps at
-FF on scan inputs, and the detailed route leaves 12 markers. The worst
-path is the same-line check of a new request (`u_ingress_queue.in_line`
-near the `req_` pins to `arrive_miss_hold` beside the miss table), which
-crosses the spine through seven repeaters. Its whole sign-off had not
-ended at this commit. Of the checks that had, slack fails (the setup and
-hold above, and in mode shift -2,647 ps from `scan_en`, which slew repair
-distributed through a chain of 146 buffers), electrical fails on 1,284
-slew misses at SS on the mesh wires that the route put on the banks' edge
-strips and on 52 ports without a buffer, lvs fails on the router's four
-shorts and on the n-wells of the `tool:` row, ir reads 432 mV at a top
-clock gate under bank 6 (untraced), and the function, logic,
-grid, crossings, power, parasitics and drc checks pass. The west ports'
-missing buffers and the scan enable's chain come from the placement
-stage's `remove_buffers`, which takes out the port buffers
-(`runs/r30_slice_routed.rst`). Since r30 the RTL differs in its checks
-only, which changes synthesis by 546 cells, and the global route closes
-the banks' edge strips to the mesh wires, so `make` at the head rebuilds
-the slice from synthesis. Each open item stands in `signoff/pending` with
-its figure and run.
+area 62,804.5 um2); its whole sign-off passed again on that layout at
+commit 110e1cb (run r31). Flat timing has not yet confirmed its margins.
+The slice `llc_slice` is open. Its last routed layout is that of run r30
+(tag `r30-build`, commit 487d929 with the flow commits 7a7c3a8 and c3a1ae1
+applied, against the bank of r28). Extracted, it misses setup by 163.0 ps
+at SS (TNS -11.1 ns) after the Vt-swap round and hold by 7.5 ps at FF on
+scan inputs, and the detailed route leaves 12 markers. Its whole sign-off
+fails slack (also -2,647 ps in mode shift from `scan_en`, which slew
+repair strung through 146 buffers), electrical (1,284 slew misses at SS on
+mesh wires down the banks' edge strips, 52 ports without a buffer),
+routing and lvs (the router's markers and shorts, and the n-wells of the
+`tool:` row) and ir (432 mV at the spine's top rows); clocks (slew at TT
+on 109 register clock pins) and levels are open; the function, logic,
+grid, crossings, power, parasitics, corners, sdc and drc checks pass
+(`runs/r30_slice_routed.rst`).
+
+Run r31 traced and mended three of those causes in the flow: the power
+grid's M5 straps stopped 6.4 um short of the upper banks, because pdngen
+widens a mirrored bank's obstructions by its halo in the bank's frame
+(the own drop check reads 1.7% at top cells on r31's placement against
+49% to 54% on r30); the placement stage removed the port buffers; and the
+scan enable had no tree. Rebuilt with these, the slice
+routes globally without overflow but reads -152.9 ps setup and -25.8 ps
+hold on the router's parasitics (r30: -48.3 and -8.5 ps), and 184 scan
+enable pins break the slew limit, so it was not routed in detail
+(`runs/r31_slice_rebuild.rst`). The worst family in every build is the
+same-line check from `u_ingress_queue.in_line`, a port register beside the
+`req_` pins at the west end of the mesh channels, to the miss table 550 um
+east, past the `wdat_` and `rdat_` pins that the mesh stop's order puts
+between them. Each open item stands in `signoff/pending` with its figure
+and run.
 
 ## RTL freeze
 
@@ -72,10 +78,10 @@ Each figure names the run record in `runs/` that produced it.
 | Read hits with eight misses held | 1,000 per 1,000 cycles | 1,000; 875 with a ninth miss waiting, as the specification now states (DR-81) | bench `workload`, r19, r23 |
 | Mesh clock, bank | 1.0714 ns at SS, 0.63 V, 100 C | SIGNOFF PASS in r28 (mended RTL): setup +5.5 ps at SS, +97.7 ps at TT, hold +5.8 ps at FF, routed and extracted (r27: +4.0 ps, hold +0.9 ps) | r27, r28 |
 | Routing and rule decks, bank | no marker | 0 router markers, drc and lvs pass | r28 |
-| Routing and rule decks, slice | no marker | r30: 12 router markers after ten passes (open); r18: 0 router markers after seven passes, sign-off's routing and drc rule items pass, lvs passes but for n-wells inside the banks that the command reads untapped (listed as its fault; own check: 0 of 16,989 untapped) | r18, r30 |
-| Mesh clock, top | same | whole sign-off of r18: setup -282.1 ps at SS, hold -29.7 ps at FF; r24 global route: -151.3 ps setup, -6.2 ps hold on the router's parasitics; r26 tree stage: -12.0 ps setup (2 endpoints), +9.9 ps hold on placement estimates; r28 placement with the mended RTL: -479.8 ps setup on ideal clocks; r29 global route with the registered picks: -38.5 ps setup, -15.3 ps hold on the router's parasitics; r30 routed and extracted after the Vt-swap round: -163.0 ps setup at SS (TNS -11.1 ns), -7.5 ps hold at FF (open) | r18, r24, r26, r28, r29, r30 |
+| Routing and rule decks, slice | no marker | r30: 12 router markers after ten passes, which fail the sign-off's routing check (open); r18: 0 router markers after seven passes, sign-off's routing and drc rule items pass, lvs passes but for n-wells inside the banks that the command reads untapped (listed as its fault; own check: 0 of 16,989 untapped) | r18, r30 |
+| Mesh clock, top | same | whole sign-off of r18: setup -282.1 ps at SS, hold -29.7 ps at FF; r24 global route: -151.3 ps setup, -6.2 ps hold on the router's parasitics; r26 tree stage: -12.0 ps setup (2 endpoints), +9.9 ps hold on placement estimates; r28 placement with the mended RTL: -479.8 ps setup on ideal clocks; r29 global route with the registered picks: -38.5 ps setup, -15.3 ps hold on the router's parasitics; r30 routed and extracted after the Vt-swap round: -163.0 ps setup at SS (TNS -11.1 ns), -7.5 ps hold at FF (open); r31 global route with the grid and buffer mends: -152.9 ps setup, -25.8 ps hold on the router's parasitics | r18, r24, r26, r28, r29, r30, r31 |
 | Cells per bank | about 24,000 | 23,510 at synthesis, 30,910 routed | r28 |
-| Cells in the top | about 18,000, ceiling 104,000 | 66,312 at synthesis in the layout of r30 (registered oldest-first picks); 65,766 from the RTL at the head, whose checks changed | r29, r30 |
+| Cells in the top | about 18,000, ceiling 104,000 | 66,312 at synthesis in the layout of r30 (registered oldest-first picks); 65,766 from the RTL at the head, whose checks changed, in the builds of r31 | r29, r30, r31 |
 | SRAM macros | 200 | 200 | r21 |
 | Bank outline | 62,300 to 63,000 um2 at 52% | 272.376 by 230.58 um (62,804.5 um2), 52.1% at the floorplan | r20, r23 |
 | Slice outline | at most 672,100 um2, about 2:1 | 1,139.50 by 583.16 um (664,513 um2, 1.95:1) | r21 |
@@ -83,7 +89,7 @@ Each figure names the run record in `runs/` that produced it.
 | Pin sides and order | mesh on the north in the mesh stop's order; AHB, resets, scan on the west | met: 2,291 north pins on M7 over 717.6 um in the interface's order, 100 west pins on M6 | r11, r21 |
 | Clock insertion, skew | at most 595 ps, 100 ps | flat in r18: banks 557.5 to 649.6 ps, skew 173.8 ps; r26 tree stage: bank pins 393.1 to 398.3 ps, top registers 563.9 to 635.7 ps, port registers 564.6 to 596.8 ps (open) | r18, r26 |
 | SLVT share | at most 35% of cells | bank 10.6%; top 15.0% and slice 10.9% in r18 | r20, r18 |
-| Static IR drop | 3% per rail (bank 1.0%, top 2.0%) | bank passes (sign-off); top 0.86% (VDD) and 0.87% (VSS) by the own check in r18; the command's slice figure 7.65% is listed as its fault | r23, r18 |
+| Static IR drop | 3% per rail (bank 1.0%, top 2.0%) | bank passes (sign-off); slice r30 fails: 61.8% (VDD) and 62.1% (VSS) at the spine's top rows, whose straps stopped short; with the grid mended, the own check reads 1.69% and 1.57% at top cells on r31's placement (STA's default activity, no tree yet) | r23, r30, r31 |
 | Line and branch coverage | 90% | 100% at both levels, no exclusion | r28, r30 |
 | Mutants | 85% overall, 70% in control | bank 30 of 30 and 20 of 20; slice 30 of 30 and 20 of 20, both again on the mended RTL, the slice again with the registered picks and their mended checks | r26, r28, r29, r30 |
 
@@ -101,8 +107,8 @@ the early sign-off of both levels and the project's floorplan and scan check
 on the placed bank. The bench and the bank flow run side by side.
 
 CI runs `.ci/run`, which installs what it uses and runs `make test`.
-`make test` from a fresh clone of commit 74674c3, with an empty `HOME`,
-passed in 869 s (15 minutes).
+`make test` from a fresh clone of commit 8ae4d58, with an empty `HOME`,
+passed in 734 s (12 minutes).
 
 The full rebuild and sign-off, which takes hours and runs outside CI:
 
@@ -150,8 +156,8 @@ the bank instances, which it notes it does not check; `make check-wells`
 reads the slice's stream flat and counts n-wells without a tap. The static
 drop check was listed the same way until run r18, when its worst point was
 a bank pin and `make check-ir` measured the top's grid instead; in run r30
-its worst point is a top clock gate (432 mV), so that row is an open item
-of the design until it is traced.
+its worst point was a top clock gate (432 mV) in rows that the grid did
+not reach, a fault of the design that run r31 mends in the flow.
 
 ## Layout
 
