@@ -248,6 +248,17 @@ on its r28 layout at commit 110e1cb (``signoff run signoff/llc_bank.toml
 --out build/signoff_bank_full --record -j 4``, 45 minutes): SIGNOFF PASS,
 28 checks, its 17 recorded figures unchanged.
 
+Scan enable pins
+================
+
+On ``slice_r31b``'s global route the enable pin of
+``u_down_data_west.wr_data[128]`` hangs on a net of 28 enable pins over
+58 um, driven by a BUFx24 that the slew round put at its east end (733
+ps at SS), and the enable pin of the write buffer's clock gate
+``g_slot[0].u_slot_gate.u_icg_72`` on a net of 33 pins over 53 by 38 um,
+driven by a BUFx24 at its east edge (666 ps). Why such a driver gives that
+slew, and why the round leaves it, was not traced.
+
 Outcome
 =======
 
