@@ -169,7 +169,12 @@ The own static drop check (``make check-ir`` on ``slice_r31b``'s detailed
 placement, STA's default activity, no clock tree yet) reads 1.69% on VDD
 and 1.57% on VSS at top cells and 0.81% and 0.68% at the bank pins, where
 r30's routed layout read 49.4% and 54.5% at top cells: the spine's top rows
-are fed from their own straps again.
+are fed from their own straps again. On ``slice_r31b``'s global route, with
+the clock tree (75.5 mW in the top at that activity, 13.8 mW of it clock),
+the same check reads 2.72% and 2.22% at top cells, worst at repeaters
+inside the spine (``wire63800`` at (622.0, 309.7) um), as r18 read 2.73%
+and 3.29% at that activity before the workload's activity took it to
+0.86% and 0.87%.
 
 Clock tree
 ==========
