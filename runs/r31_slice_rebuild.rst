@@ -264,6 +264,32 @@ ps at SS), and the enable pin of the write buffer's clock gate
 driven by a BUFx24 at its east edge (666 ps). Why such a driver gives that
 slew, and why the round leaves it, was not traced.
 
+Netlist against flow
+====================
+
+To tell the head's netlist from the flow's mends, the head's flow placed
+r30's netlist (``build/slice_r31n``, commit ebf63c1, with
+``build/slice_pick2/1_synth.v``, which a synthesis of r30's RTL writes):
+
+.. table:: Detailed placement, unscaled estimates, ideal clocks
+
+   ============================= ============ ============ =====================
+   Build                         setup (ps)   TNS (ns)     failing endpoints
+   ============================= ============ ============ =====================
+   r30 (r30's flow and netlist)  -140.0       -13.8        451
+   ``slice_r31n`` (head's flow)  -140.2       -12.8        419
+   ``slice_r31b`` (head's both)  -191.6       -8.4         357
+   ============================= ============ ============ =====================
+
+Global placement of r31n starts its setup repair from the same state as
+r30's to the tenth of a picosecond (-959.110 ps, -115,777.3 ps of TNS),
+since the mends act after it. The head's flow thus places r30's netlist
+as r30's flow did; the head's netlist places differently (its worst path,
+the same-line compare, 51 ps worse, with less TNS), and r31b then loses
+103 ps at the tree stage against r30's tree. Whether the netlist or the
+flow costs that at the tree stage was not measured, since r31n stopped at
+detailed placement.
+
 Outcome
 =======
 
