@@ -164,6 +164,9 @@ SLICE_DROUTE_THREADS := 14
 # after 99 violations at the end of the eleventh, and its database was
 # lost, so the flow stops after the eleventh (iterations 0 to 10).
 SLICE_DROUTE_ITERS ?= 10
+# Marker mend rounds after the detailed route, each routing again the
+# signal nets that the router's markers name (0: none)
+SLICE_DROUTE_MEND ?= 2
 # Vt-swap round on the routed database (1 on, 0 passes it on unchanged)
 SLICE_ECO ?= 1
 # Buffering round with a reroute on the routed database (1 on, 0 passes it
@@ -310,10 +313,13 @@ $(SLICE_DIR)/5_1_groute.odb: $(SLICE_STAMPS)/groute.sha
 	  $(SLICE_OPENROAD) flow/slice_groute.tcl)
 
 # Detailed route
-$(eval $(call slice_stamp,droute,flow/slice_droute.tcl $(SLICE_COMMON) $(SLICE_DIR)/5_1_groute.odb,$(SLICE_DROUTE_ITERS),$(SLICE_CORNER_VIEWS)))
+$(eval $(call slice_stamp,droute,flow/slice_droute.tcl $(SLICE_COMMON) $(SLICE_DIR)/5_1_groute.odb,$(SLICE_DROUTE_ITERS) $(SLICE_DROUTE_MEND),$(SLICE_CORNER_VIEWS)))
 $(SLICE_DIR)/5_2_droute.odb: $(SLICE_STAMPS)/droute.sha
-	$(call slice_run,5_2_droute,SLICE_IN_DB=$(SLICE_DIR)/5_1_groute.odb SLICE_OUT_DB=$@ \
-	  SLICE_REPORTS=$(SLICE_REPORTS) SLICE_THREADS=$(SLICE_DROUTE_THREADS) SLICE_DROUTE_ITERS=$(SLICE_DROUTE_ITERS) \
+	$(call slice_run,5_2_droute,export SLICE_REPORTS=$(SLICE_REPORTS) SLICE_THREADS=$(SLICE_DROUTE_THREADS) \
+	  SLICE_DROUTE_ITERS=$(SLICE_DROUTE_ITERS) SLICE_DROUTE_MEND=$(SLICE_DROUTE_MEND) && \
+	  SLICE_DROUTE_PHASE=route SLICE_IN_DB=$(SLICE_DIR)/5_1_groute.odb SLICE_OUT_DB=$(SLICE_DIR)/5_2_droute_first.odb \
+	  openroad -no_init -no_splash -exit -threads $(SLICE_DROUTE_THREADS) flow/slice_droute.tcl && \
+	  SLICE_DROUTE_PHASE=mend SLICE_IN_DB=$(SLICE_DIR)/5_2_droute_first.odb SLICE_OUT_DB=$@ \
 	  openroad -no_init -no_splash -exit -threads $(SLICE_DROUTE_THREADS) flow/slice_droute.tcl)
 
 # Vt-swap round on the routed database (extracted timing, wires unchanged)
