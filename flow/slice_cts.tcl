@@ -274,6 +274,81 @@ foreach iterm $top_pins {
 global_connect
 puts "top clock gates: [llength $leaf_gates] after the split"
 
+# Scan enable of the leaf gates
+# Placement split the scan enable by 24 um column, each column's loads on
+# a buffer of its own, and a leaf gate above took its original's column
+# net wherever its registers stand. In run r31 such column nets reached
+# leaf gates along up to 470 um of the spine, and after the slew round of
+# global route 184 enable pins of the write buffer's and fill buffer's
+# gates and of the west down-data register stood at up to 780 ps of slew.
+# Every net of the enable's buffer tree carries the enable itself, so each
+# leaf gate whose enable pin hangs on that tree moves to the tree net that
+# drives scan flops from the buffer nearest to it.
+proc scan_enable_tree {} {
+  global block
+  set port_net [[$block findBTerm scan_en] getNet]
+  set tree [dict create [$port_net getId] $port_net]
+  set frontier [list $port_net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"
+              && ![dict exists $tree [[$out getNet] getId]]} {
+            dict set tree [[$out getNet] getId] [$out getNet]
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $tree
+}
+set enable_tree [scan_enable_tree]
+set flop_nets {}
+dict for {id net} $enable_tree {
+  set driver [driver_of $net]
+  if {$driver eq ""} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SE"
+        && [string match "SDF*" [[[$iterm getInst] getMaster] getName]]} {
+      lappend flop_nets [list $net {*}[[$driver getInst] getLocation]]
+      break
+    }
+  }
+}
+if {![llength $flop_nets]} {
+  error "scan enable: no buffer of its tree drives a scan flop"
+}
+set rehomed 0
+foreach gate $leaf_gates {
+  set pin [$gate findITerm SE]
+  set net [$pin getNet]
+  if {$net eq "NULL" || ![dict exists $enable_tree [$net getId]]} continue
+  lassign [$gate getLocation] gate_x gate_y
+  set best ""
+  set best_distance 0
+  foreach entry $flop_nets {
+    lassign $entry candidate x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best ne $net} {
+    $pin disconnect
+    $pin connect $best
+    incr rehomed
+  }
+}
+puts "scan enable: [llength $flop_nets] tree nets drive scan flops, $rehomed leaf gates moved to the nearest"
+
 # ======================================================================
 # Top sinks
 # ======================================================================
@@ -397,6 +472,73 @@ foreach gate $leaf_gates {
   }
 }
 puts "leaf gates joined again after the builder: $rejoined"
+
+# Leaf buffers at their sinks
+# The builder leaves the last level of a section's tree where its
+# branches end, not among the sinks. On the mesh port registers of run
+# r32 (tree stage, placement estimates) sixteen BUFx16f leaf buffers stood
+# 60 to 90 um from their 5 to 18 registers, one with its registers over
+# 170 um, and 131 register clock pins saw up to 103 ps of slew at TT
+# against the 60 ps limit (run r30's sign-off: 90.1 ps on 109 pins, the
+# same registers). Each builder buffer that drives only sinks therefore
+# moves to the middle of them, and where they spread beyond the
+# builder's own cluster size (SLICE_LEAF_SPAN, width plus height) they are
+# split as the leaf gates are, each further group on a copy of the buffer
+# driven from the same branch.
+set leaf_span [expr {$::env(SLICE_LEAF_SPAN) * $dbu}]
+set leaf_moved 0
+set leaf_copies 0
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match "clkbuf_*" [[$driver getInst] getName]]} continue
+  set buffer [$driver getInst]
+  set loads {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    lappend loads $iterm
+  }
+  if {!$leaf || ![llength $loads]} continue
+  set groups [split_sinks $loads 1000 $leaf_span]
+  set input_net [[$buffer findITerm A] getNet]
+  set index 0
+  foreach group $groups {
+    set xs [lmap load $group {lindex [[$load getInst] getLocation] 0}]
+    set ys [lmap load $group {lindex [[$load getInst] getLocation] 1}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    if {$index == 0} {
+      lassign [$buffer getLocation] old_x old_y
+      if {abs($old_x - $x) + abs($old_y - $y) > 10 * $dbu} {
+        $buffer setLocation $x $y
+        incr leaf_moved
+      }
+    } else {
+      set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_leaf_$index]
+      set copy_net [odb::dbNet_create $block [$net getName]_leaf_$index]
+      if {$copy eq "NULL" || $copy_net eq "NULL"} {
+        error "leaf buffer copy [$buffer getName]_leaf_$index or its net taken"
+      }
+      $copy_net setSigType CLOCK
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect $input_net
+      [$copy findITerm Y] connect $copy_net
+      foreach load $group {
+        $load disconnect
+        $load connect $copy_net
+      }
+      incr leaf_copies
+    }
+    incr index
+  }
+}
+global_connect
+puts "leaf buffers: $leaf_moved moved to their sinks, $leaf_copies copies for spread sinks"
 
 # Long tree wires get repeaters. In run r08 a branch buffer drove 260 ps
 # of wire (fast corner) to gates all over the spine. Padding below redoes
