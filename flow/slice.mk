@@ -142,11 +142,14 @@ SLICE_CHANNEL_EDGE := 2.0
 SLICE_GROUTE_REPAIR    := 1
 # Setup round after the slew round on the router's parasitics (1 on, 0 off)
 SLICE_GROUTE_SETUP     := 0
-# Hold-only repair round after global route (1 on, 0 off). Off: on run
-# r13's tree it spent over ten minutes in its first iteration on one thread,
-# since every buffer reroutes nets incrementally; the repair round on the
-# routed database (SLICE_ECO) repairs hold on extracted parasitics instead.
-SLICE_GROUTE_HOLD      := 0
+# Hold repair after the slew round on the router's parasitics, in the same
+# incremental route (1 on, 0 off). On run r13's tree it spent over ten
+# minutes in its first iteration on one thread, since every buffer reroutes
+# nets incrementally, and it stayed off while the Vt-swap round on the
+# routed database was to take hold; run r31 left -25.8 ps of hold after the
+# slew round, where swaps alone cannot reach scan inputs with no logic
+# between their registers.
+SLICE_GROUTE_HOLD      := 1
 # Share of nets by slack routed resistance-aware at global route (percent).
 # At 20% the router timed the design again in each congestion pass: run
 # r13's first try took 43 minutes to its seventh pass and was stopped.

@@ -92,36 +92,32 @@ puts "global route: [overflow_count $final_report] overflowing gcells"
 # again in seconds. No wire-length limit is given: with one of 150 um the
 # same round ran 51 minutes on run r11's database without ending a pass.
 # A setup round may follow (SLICE_GROUTE_SETUP).
-if {$::env(SLICE_GROUTE_REPAIR)} {
+#
+# Hold repair on routed parasitics (SLICE_GROUTE_HOLD) follows in the same
+# incremental route. With the tree's leaf nets on M5 and above, hold on
+# the router's parasitics read -84.9 ps at FF in the trial on run r13 (a
+# top register clocked early through a short branch), and -25.8 ps after
+# the slew round of run r31. It adds buffers only, at most 5% more cells,
+# and the router then routes the changed nets again with the rest.
+set slew_round [expr {$::env(SLICE_GROUTE_REPAIR) != 0}]
+set hold_round [expr {$::env(SLICE_GROUTE_HOLD) != 0 && !$standin}]
+if {$slew_round || $hold_round} {
   estimate_parasitics -global_routing
   set north_nets [slice_north_nets]
   set_dont_touch $north_nets
   global_route -start_incremental
-  repair_design -slew_margin 10
-  if {!$standin && $::env(SLICE_GROUTE_SETUP)} {
-    repair_timing -setup -skip_pin_swap -skip_gate_cloning -repair_tns 20 -max_passes 3
+  if {$slew_round} {
+    repair_design -slew_margin 10
+    if {!$standin && $::env(SLICE_GROUTE_SETUP)} {
+      repair_timing -setup -skip_pin_swap -skip_gate_cloning -repair_tns 20 -max_passes 3
+    }
   }
-  detailed_placement
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $reports/groute_congestion_repair.rpt
-  unset_dont_touch $north_nets
-  set final_report $reports/groute_congestion_repair.rpt
-}
-# Hold repair on routed parasitics
-# With the tree's leaf nets on M5 and above, hold on the router's
-# parasitics read -84.9 ps at FF in the trial on run r13 (a top register
-# clocked early through a short branch), so a hold-only round follows the
-# route unless SLICE_GROUTE_HOLD is 0. It adds buffers only, at most 5% more
-# cells, and the router then routes the changed nets again.
-if {!$::env(SLICE_GROUTE_REPAIR) && $::env(SLICE_GROUTE_HOLD) && !$standin} {
-  estimate_parasitics -global_routing
-  set north_nets [slice_north_nets]
-  set_dont_touch $north_nets
-  global_route -start_incremental
-  # The buffer bound stops the command with RSZ-0060 when it is reached; the
-  # buffers placed until then stay, and the slack is reported below.
-  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
-    puts "groute: hold repair stopped: $message"
+  if {$hold_round} {
+    # The buffer bound stops the command with RSZ-0060 when it is reached;
+    # the buffers placed until then stay, and the slack is reported below.
+    if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
+      puts "groute: hold repair stopped: $message"
+    }
   }
   detailed_placement
   global_route -end_incremental -allow_congestion \
