@@ -52,6 +52,8 @@ parasitics are placement estimates.
    r30   llc_slice global route     -48.3     -5219   -8.5     0          n/a    1,139.50 x 583.16 um r30_slice_routed.rst
    r30   llc_slice GDS              -163.0    -11137  -7.5     0          12     1,139.50 x 583.16 um r30_slice_routed.rst
    r31   llc_slice global route     -152.9    -21000  -25.8    0          n/a    1,139.50 x 583.16 um r31_slice_rebuild.rst
+   r32   llc_bank  GDS, sign-off    +5.5      0       +5.8     0          0      272.376 x 230.58 um  r32_slice_tree_mends.rst
+   r32   llc_slice global route     -109.9    -17958  +2.7     0          n/a    1,139.50 x 583.16 um r32_slice_tree_mends.rst
    ===== ========= ================ ========= ======= ======== ========== ====== ==================== =====================================
 
 Hold before the clock tree is not judged. The bank's overflow comes from a
@@ -114,4 +116,7 @@ hold at FF, each corner on its own copy), with the detailed router's
 marker count. The slice of r31 is rebuilt from synthesis with the grid,
 port buffer and scan enable mends; its row is ``build/slice_r31b``
 (estimates as before), timed on the router's parasitics after the slew
-round at global route.
+round at global route. The bank of r32 is rebuilt from the committed files and
+timed by its whole sign-off, which passes with r28's figures. The slice of
+r32 is ``build/slice_r32b`` (the scan enable mend of the tree stage, the
+hold round at global route), timed like r31.

@@ -17,8 +17,18 @@ levels. The bank partition `llc_bank` is signed off on the bank rebuilt
 from the committed flow with the mended RTL in run r28 (SIGNOFF PASS, 28
 checks, setup +5.5 ps at SS, hold +5.8 ps at FF, drc and lvs clean, die
 area 62,804.5 um2); its whole sign-off passed again on that layout at
-commit 110e1cb (run r31). Flat timing has not yet confirmed its margins.
-The slice `llc_slice` is open. Its last routed layout is that of run r30
+commit 110e1cb (run r31), and on the bank rebuilt again from the
+committed files, equal to r28's figure for figure, in run r32. Flat
+timing has not yet confirmed its margins.
+
+The slice `llc_slice` is open. Its last finished layout, routed without a
+marker and signed off whole, is that of run r18 (commit 70ad54d). No
+finished layout of the slice holds the mends of the top's two faults that
+run r28 and r29 mended in the RTL (the oldest EVICT and `miss_` transfer
+starving behind younger miss table entries on few credits, and the
+counter shadows loaded during initialization and at power-up), and the
+slice of r18 holds the bank from before its own mends, so in the layout
+these faults stay open. Its last routed layout is that of run r30
 (tag `r30-build`, commit 487d929 with the flow commits 7a7c3a8 and c3a1ae1
 applied, against the bank of r28). Extracted, it misses setup by 163.0 ps
 at SS (TNS -11.1 ns) after the Vt-swap round and hold by 7.5 ps at FF on
@@ -41,7 +51,15 @@ scan enable had no tree. Rebuilt with these, the slice
 routes globally without overflow but reads -152.9 ps setup and -25.8 ps
 hold on the router's parasitics (r30: -48.3 and -8.5 ps), and 184 scan
 enable pins break the slew limit, so it was not routed in detail
-(`runs/r31_slice_rebuild.rst`). The worst family in every build is the
+(`runs/r31_slice_rebuild.rst`). Run r32 rebuilt both levels from the
+committed files and traced two more causes at the tree stage: the tree
+builder left the mesh port registers' leaf buffers 60 to 90 um from their
+registers (clock slew up to 102.6 ps at TT against the 60 ps limit), and
+the leaf clock gates kept far column nets of the scan enable. With both
+mended, no register clock pin exceeds 55 ps at TT on placement estimates,
+and with the enable mend alone the global route reads -109.9 ps setup,
++2.7 ps hold and 95 slew misses (22 on enable pins); the slice is not yet
+routed in detail (`runs/r32_slice_tree_mends.rst`). The worst family in every build is the
 same-line check from `u_ingress_queue.in_line`, a port register beside the
 `req_` pins at the west end of the mesh channels, to the miss table 550 um
 east, past the `wdat_` and `rdat_` pins that the mesh stop's order puts
@@ -76,10 +94,10 @@ Each figure names the run record in `runs/` that produced it.
 | Sustained read hits | 1,000 lines per 1,000 cycles | 1,000 | bench `workload`, r19, r23 |
 | Write hits to resident lines | 1,000 per 1,000 cycles | 1,000 | bench `workload`, r19, r23 |
 | Read hits with eight misses held | 1,000 per 1,000 cycles | 1,000; 875 with a ninth miss waiting, as the specification now states (DR-81) | bench `workload`, r19, r23 |
-| Mesh clock, bank | 1.0714 ns at SS, 0.63 V, 100 C | SIGNOFF PASS in r28 (mended RTL): setup +5.5 ps at SS, +97.7 ps at TT, hold +5.8 ps at FF, routed and extracted (r27: +4.0 ps, hold +0.9 ps) | r27, r28 |
+| Mesh clock, bank | 1.0714 ns at SS, 0.63 V, 100 C | SIGNOFF PASS in r28 (mended RTL): setup +5.5 ps at SS, +97.7 ps at TT, hold +5.8 ps at FF, routed and extracted (r27: +4.0 ps, hold +0.9 ps); the same figures from the rebuild of r32, which passes again | r27, r28, r32 |
 | Routing and rule decks, bank | no marker | 0 router markers, drc and lvs pass | r28 |
 | Routing and rule decks, slice | no marker | r30: 12 router markers after ten passes, which fail the sign-off's routing check (open); r18: 0 router markers after seven passes, sign-off's routing and drc rule items pass, lvs passes but for n-wells inside the banks that the command reads untapped (listed as its fault; own check: 0 of 16,989 untapped) | r18, r30 |
-| Mesh clock, top | same | whole sign-off of r18: setup -282.1 ps at SS, hold -29.7 ps at FF; r24 global route: -151.3 ps setup, -6.2 ps hold on the router's parasitics; r26 tree stage: -12.0 ps setup (2 endpoints), +9.9 ps hold on placement estimates; r28 placement with the mended RTL: -479.8 ps setup on ideal clocks; r29 global route with the registered picks: -38.5 ps setup, -15.3 ps hold on the router's parasitics; r30 routed and extracted after the Vt-swap round: -163.0 ps setup at SS (TNS -11.1 ns), -7.5 ps hold at FF (open); r31 global route with the grid and buffer mends: -152.9 ps setup, -25.8 ps hold on the router's parasitics | r18, r24, r26, r28, r29, r30, r31 |
+| Mesh clock, top | same | whole sign-off of r18: setup -282.1 ps at SS, hold -29.7 ps at FF; r24 global route: -151.3 ps setup, -6.2 ps hold on the router's parasitics; r26 tree stage: -12.0 ps setup (2 endpoints), +9.9 ps hold on placement estimates; r28 placement with the mended RTL: -479.8 ps setup on ideal clocks; r29 global route with the registered picks: -38.5 ps setup, -15.3 ps hold on the router's parasitics; r30 routed and extracted after the Vt-swap round: -163.0 ps setup at SS (TNS -11.1 ns), -7.5 ps hold at FF (open); r31 global route with the grid and buffer mends: -152.9 ps setup, -25.8 ps hold on the router's parasitics; r32 global route with the scan enable mend and the hold round: -109.9 ps setup, +2.7 ps hold | r18, r24, r26, r28, r29, r30, r31, r32 |
 | Cells per bank | about 24,000 | 23,510 at synthesis, 30,910 routed | r28 |
 | Cells in the top | about 18,000, ceiling 104,000 | 66,312 at synthesis in the layout of r30 (registered oldest-first picks); 65,766 from the RTL at the head, whose checks changed, in the builds of r31 | r29, r30, r31 |
 | SRAM macros | 200 | 200 | r21 |
