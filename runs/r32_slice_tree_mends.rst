@@ -102,7 +102,7 @@ after the slew round (``SLICE_GROUTE_HOLD``, below).
    ================ ================================== ==========================================
    ``slice_r32``    as r31 (commit 9a828e5)            global route
    ``slice_r32b``   scan enable of the leaf gates      global route
-   ``slice_r32c``   both mends (commit cb70da6)        see below
+   ``slice_r32c``   both mends (commit cb70da6)        global route
    ================ ================================== ==========================================
 
 .. table:: Tree stage (placement estimates)
@@ -130,6 +130,7 @@ only without the slew round). On the router's parasitics:
    ``slice_r31b``   -152.9       -21.0        -25.8      291        184          5.26
    ``slice_r32``    -133.2       -19.3        -25.8      296        202          5.26
    ``slice_r32b``   -109.9       -18.0        +2.7       95         22           5.24
+   ``slice_r32c``   -346.0       -53.8        +5.0       307        177          5.25
    ================ ============ ============ ========== ========== ============ ==============
 
 Both routes end without overflow. The slew round of ``slice_r32b`` found
@@ -141,6 +142,21 @@ run between write buffer slots whose clock branch holds a repeater that
 the slew round put on a tree net (``wire85956``, BUFx24, at the fork of
 ``clock_top_0``), which the hold round's estimate did not see settled.
 Why the slew round buffers tree nets was not traced.
+
+``slice_r32c``, whose tree stage had read better than the others, routes
+globally far worse: its slew round found 341 nets (553 buffers) and its
+hold round 80 buffers on 75 endpoints, and its worst classes run from
+``u_issue.context_stage`` to the registered picks (-346.0 ps, 15
+endpoints, through a 175 ps wire and a NAND2x2 at 236 ps) and to
+``u_miss_table.victim_tag`` (181 endpoints, -180.2 ps), while the scan
+enable pins of ``u_down_data_east.wr_data`` stand at 745 ps behind a
+repeater (``wire76086``) whose own input is that slow. Why the same
+placement with the leaf mend routes so differently was not traced.
+
+Register clock pins over 55 ps of slew at TT on the router's parasitics
+(``flow/trials/clock_slew.tcl``): ``slice_r32b`` 50, worst
+``u_ingress_queue.in_write`` at 61.9 ps, over the 60 ps limit;
+``slice_r32c`` none.
 
 ``slice_r32b``'s worst classes:
 
@@ -177,7 +193,11 @@ which the stage's time then shows.
 Outcome
 =======
 
-The slice is not routed in detail in this run. The mends of the tree
-stage take the clock slew at the mesh port registers under the limit at
-placement estimates and the scan enable's slew misses from 184 to 22 at
-global route.
+The slice is not routed in detail in this run, and neither global route
+is fit for it: ``slice_r32b`` keeps the mesh port registers' clock slew
+over the limit, and ``slice_r32c``, which mends it, misses setup by
+346.0 ps on the router's parasitics. The mends of the tree stage take the
+clock slew at the mesh port registers under the limit on the router's
+parasitics and, in ``slice_r32b``, the scan enable's slew misses from 184
+to 22; the setup loss of ``slice_r32c`` at global route is the next cause
+to trace.

@@ -58,8 +58,10 @@ registers (clock slew up to 102.6 ps at TT against the 60 ps limit), and
 the leaf clock gates kept far column nets of the scan enable. With both
 mended, no register clock pin exceeds 55 ps at TT on placement estimates,
 and with the enable mend alone the global route reads -109.9 ps setup,
-+2.7 ps hold and 95 slew misses (22 on enable pins); the slice is not yet
-routed in detail (`runs/r32_slice_tree_mends.rst`). The worst family in every build is the
++2.7 ps hold and 95 slew misses (22 on enable pins) but keeps 50 clock
+pins over 55 ps at TT (61.9 ps); the build with both mends routes globally
+at -346.0 ps setup, a loss not yet traced, so the slice is not yet routed
+in detail (`runs/r32_slice_tree_mends.rst`). The worst family in every build is the
 same-line check from `u_ingress_queue.in_line`, a port register beside the
 `req_` pins at the west end of the mesh channels, to the miss table 550 um
 east, past the `wdat_` and `rdat_` pins that the mesh stop's order puts
